@@ -1,0 +1,388 @@
+.. ===========================================================================
+.. top.rst : units, crossings and resets of bfe_top
+.. ===========================================================================
+
+=========================================
+Luverne-BFE top level
+=========================================
+
+1 Design
+========
+
+The top level of Luverne-BFE takes H from the 128-bit input stream, holds it
+in two SRAM banks and hands one tone at a time to the first idle tile. Each
+tile returns its V matrix and singular values as an 18-beat drain packet. The
+top quantizes V, writes it in tone order to the V store, writes the singular
+values to their own SRAM and streams the report on the 64-bit output. An APB
+register block in the pclk domain configures the core through a set of clock
+crossings. The 289-bit pass-through bus has two register stages of its own and
+shares nothing else with the engine.
+
+Every port is registered next to its pin. A few inputs reach a small amount
+of logic ahead of their first register, as section 7 explains. The ports,
+protocols and registers are specified in the interface document, and this
+document describes the units that implement them.
+
+2 Units
+=======
+
+The top consists of the units in the following table. ``bfe_top`` itself
+holds only instances and wiring.
+
+=================  ===========================  ===================================================
+Module             Instance                     Function
+=================  ===========================  ===================================================
+bfe_reset_ctrl     u_reset_ctrl                 Reset synchronizers, staged resets, tile reset tree
+bfe_apb_regs       u_apb_regs                   APB slave, CTRL, THRESHOLD, CMD, STATUS, interrupts
+bfe_cdc            u_cdc                        Crossings, shadow configuration, core-domain reads
+bfe_cdc_handshake  u_cdc.u_cfg, u_cmd, u_event  Four-phase transfer of held data
+bfe_sounding       u_sounding                   Sounding register and sounding state machine
+bfe_h_in           u_h_in                       H port, beat count, h_last check, drop state
+bfe_h_store        u_h_store                    Two 256 x 128 H banks (u_bank0, u_bank1)
+bfe_sched          u_sched                      Tone scheduler and per-tile tone table
+bfe_bcast          u_bcast                      Load reads and the 128-bit broadcast register
+bfe_tile           g_tile[k].u_tile             SVD tile k, k from 0 to NUM_TILES - 1
+bfe_drain          u_drain                      Round-robin drain grant and beat capture
+bfe_quant          u_quant                      Quantizer and tone packer
+bfe_v_store        u_v_store                    256 x 128 V store and tone completion flags
+bfe_sv_store       u_sv_store                   128 x 64 singular-value store
+bfe_report         u_report                     Report stream, report and tile counters
+bfe_passthru       u_passthru                   Pass-through stages u_west and u_east
+=================  ===========================  ===================================================
+
+The SRAM wrappers ``bfe_sram_256x128`` and ``bfe_sram_128x64`` hold the kit
+macro as ``u_macro``. A macro's chip enable is high only in a cycle that reads
+or writes it.
+
+3 Data path
+===========
+
+3.1 H input and H store
+-----------------------
+
+The port registers take ``h_data``, ``h_last`` and the accept flag on every
+edge. A beat index counts accepted beats at the port, so that the port knows
+that the next beat is beat 455 before it arrives. In the following cycle
+``bfe_h_in`` checks the beat and writes it straight from the port register to
+the H store. Tone t is written to bank t mod 2 at word (t div 2) x 4 + r for
+row r, which is the beat index with bit 2 taken out as the bank select.
+
+After the write of row 3, the count of stored tones advances. The scheduler
+compares its next tone with this count, so a tone is loaded no earlier than
+the cycle after its last row was written.
+
+An H write and a load read can address one bank in the same cycle. The write
+always takes the bank and the read is granted one or more cycles later.
+
+3.2 Scheduler and load broadcast
+--------------------------------
+
+``bfe_sched`` gives tones in order to the lowest-numbered idle tile and
+records the tone in that tile's entry of the tone table. A tile becomes idle
+again on the cycle after the top captures its ``dr_last``. ``bfe_bcast`` reads
+the four rows of the tone, one read per cycle unless a write holds the bank.
+The SRAM output goes through the bank select straight into the broadcast
+register ``ld_data``, and ``ld_valid`` of the chosen tile rises in the same
+cycle. A load therefore takes four beats with gaps where reads waited. The
+scheduler starts the next load only after the last beat of the previous one
+is in the broadcast register, so that the tile select of that beat is never
+overwritten. A tone takes seven cycles to load when no write interferes.
+
+3.3 Drain and quantizer
+-----------------------
+
+``bfe_drain`` registers the ``dr_req`` lines and chooses the next tile
+round-robin, starting after the last granted tile. The choice is itself
+registered, so it may be one cycle old. This is safe because a request stays
+up until its grant and the choice is used only while no packet is open. The
+grant is a one-cycle pulse on ``dr_grant``. The granted tile's ``dr_valid``,
+``dr_data`` and ``dr_last`` pass an AND-OR select into the capture registers.
+The next grant follows the capture of ``dr_last``.
+
+The capture stage counts beats. Beats 0 to 15 enter the quantizer, and beats
+16 and 17 are written to the singular-value store at word t as
+``{sigma_3, sigma_2, sigma_1, sigma_0}`` in the cycle that beat 17 is held in
+the capture register.
+
+The quantizer has two stages. For k = 16 - Nb, the first takes abs(x) >>
+(k - 1) from the top bits of x. For a negative x it uses the inverted field,
+plus one only when the bits below k - 1 are zero, so that no 16-bit negation
+is needed. The second stage adds the rounding bit, saturates to
+2^(Nb-1) - 1 and restores the sign. Each beat then enters a 256-bit packer at
+bit 30 x Nb and the packer shifts down by 2 x Nb, so after 16 beats the tone's
+32 x Nb bits start at bit 0 with Re before Im. Bits above 32 x Nb are zero.
+Word 2t (packer bits 127 to 0) and word 2t + 1 (bits 255 to 128) are written
+in the two cycles after beat 15, and the completion flag of tone t is set with
+the second write.
+
+3.4 Report
+----------
+
+``bfe_report`` reads the V store in tone order once the sounding state
+machine has entered its report state, which happens only after beat 455 was
+accepted with ``h_last``. The 32 x Nb bits of a tone are Nb chunks of 32
+bits, split between the tone's two words as the following table gives.
+
+=====  ================  ====================  ===================
+Nb     Chunks per tone   Chunks in word 2t     Chunks in word 2t+1
+=====  ================  ====================  ===================
+4      4                 4                     0
+5      5                 4                     1
+6      6                 4                     2
+8      8                 4                     4
+=====  ================  ====================  ===================
+
+Each read of the V store yields one beat or none. It takes two chunks of one
+word, or the chunk held from the previous word with the first chunk of this
+word, or only holds the single last chunk of a word for the next read. The
+beat is formed from the SRAM output in the cycle after the read and enters a
+three-entry queue. A report has 114 x Nb chunks, an even number, so its last
+beat is always full. A read that forms a beat
+is issued only while the queue and the beat in flight leave a free entry.
+Three entries are needed for one beat per cycle, since a read is issued on
+the count of the cycle before the port's last pop. A read of tone t waits for
+its completion flag, and a drain write to the V store always goes first.
+
+The output register ``rpt_valid``, ``rpt_data`` and ``rpt_last`` sits behind
+its own clock gate, whose enable is ``rpt_ready`` or an empty output
+register. The register therefore holds its beat for as long as the sink
+stalls.
+
+3.5 Counters
+------------
+
+The counters count edges of ``clk`` as the following table gives.
+
+=============  ==============================================================
+Counter        Rule
+=============  ==============================================================
+REPORT_CYCLES  Set to 1 on the edge after the one that accepts beat 455, then
+               incremented on every edge up to and including the one that
+               accepts the last report beat. It is latched into the register
+               one edge later and saturates at 65,535. OVERRUN is raised with
+               it when the count exceeds 14,000.
+TILE_CYCLES    Each edge from the one after the first H beat to the one that
+               accepts the last report beat samples ``busy`` of every tile.
+               The number of busy tiles is added two edges later, and the sum
+               is latched three edges after the last report beat. A cancelled
+               sounding leaves the register unchanged.
+SOUNDINGS      Incremented with the latch of REPORT_CYCLES.
+=============  ==============================================================
+
+All three are cleared by ``rst_n``.
+
+4 State machines
+================
+
+4.1 Sounding
+------------
+
+``bfe_sounding`` holds the sounding register and the state of the sounding.
+The sounding register takes the shadow configuration when the first beat of
+a sounding is checked. SWEEPS of 0 is stored as 1 and SWEEPS of 7 as 6. The
+states are listed in the following table.
+
+=======  ===========================================  ========================
+State    Left when                                    Next state
+=======  ===========================================  ========================
+IDLE     The first beat of a sounding is checked      LOAD, or ABORT if that
+                                                      beat carries ``h_last``
+LOAD     Beat 455 is checked with ``h_last``          REPORT
+LOAD     ``h_last`` comes early or is missing         ABORT
+REPORT   The last report beat is accepted             OWNED
+OWNED    CMD.SV_RELEASE arrives                       IDLE
+ABORT    16 cycles have passed                        IDLE
+=======  ===========================================  ========================
+
+While the shadow is valid, H beats are accepted in IDLE and LOAD, and in the
+drop state of section 4.2 whatever the sounding state is. STATUS.BUSY is
+high in LOAD and REPORT, and STATUS.SV_OWNED in OWNED.
+
+ABORT cancels the tiles and the engine. The tile reset is requested for the
+first 8 of its 16 cycles. The scheduler, broadcast, drain, quantizer, V store
+completion flags and the H tone count are held in reset for all 16 cycles.
+They stay in reset after the tiles leave it, so that a stale ``dr_req`` or
+``busy`` from a tile that is still taking its reset is never read as new.
+
+4.2 Drop state
+--------------
+
+``bfe_h_in`` enters the drop state when ``rst_n`` is released and when beat
+455 arrives without ``h_last``. In the drop state beats are accepted and
+discarded. It is left after a beat with ``h_last`` or on CMD.RESYNC, which
+also restarts the beat index and so assumes an idle source. Nothing is
+written to the H store in the drop state.
+
+``h_ready`` is closed for at least two cycles after every beat that carries
+``h_last`` or is beat 455. This gives the check of that beat time to move the
+sounding state machine before the port opens again.
+
+4.3 Core-domain reads
+---------------------
+
+The read of SOUNDINGS, REPORT_CYCLES, TILE_CYCLES and the singular-value
+window runs through two small state machines, one in each domain. Their
+states are given in the following table.
+
+==========  =======  ===============================================================
+Domain      State    Action
+==========  =======  ===============================================================
+pclk        IDLE     A core read raises the request with the held address
+pclk        WAIT     The acknowledge ends the access with the held data. The core
+                     reset indicator ends it with an error
+pclk        CLEAR    Waits for the acknowledge to fall. This is also the reset state
+clk         IDLE     Takes a new request. A request already up after a core
+                     reset is acknowledged with an error
+clk         SRAM     Returns a counter at once, or reads the singular-value store
+                     when no drain write is pending
+clk         CAPTURE  Takes the SRAM output and raises the acknowledge
+==========  =======  ===============================================================
+
+A core read has three or four wait states, including the clear phase of a
+read just before it.
+
+5 Clock-domain crossings
+========================
+
+Every signal that crosses between ``clk`` and ``pclk`` passes a
+``bfe_sync2`` or is held data whose capture is enabled by a synchronized
+signal. The first flop of a synchronizer has no reset and feeds only the
+second. The crossings are listed in the following table.
+
+=============================  ===========  ================================  ====
+Crossing                       Direction    Scheme                            Bits
+=============================  ===========  ================================  ====
+CTRL and THRESHOLD             pclk to clk  Four-phase handshake, held data   21
+CMD.RESYNC, CMD.SV_RELEASE     pclk to clk  Four-phase handshake, held data   2
+REPORT_DONE, H_ERROR, OVERRUN  clk to pclk  Four-phase handshake, held data   3
+Core-domain read request       pclk to clk  Four-phase request, held address  9
+Core-domain read data          clk to pclk  Held data with the acknowledge    33
+STATUS bits                    clk to pclk  Two-flop synchronizer each        5
+APB reset indicator            pclk to clk  Two-flop synchronizer             1
+=============================  ===========  ================================  ====
+
+5.1 Handshake
+-------------
+
+``bfe_cdc_handshake`` loads its hold register when it starts a transfer and
+raises the request. The destination acknowledges every request and delivers
+the held data in the cycle the request is first seen. A new transfer starts
+only when both request and acknowledge are low. Writes, commands and events
+that arrive while a transfer is under way are collected in the source domain
+and sent in the next transfer, so none is lost.
+
+A request that is already up when the destination leaves its reset is
+acknowledged but not delivered, because it may have been delivered before
+that reset. This keeps a command from running twice, for example a RESYNC
+that would otherwise leave the drop state that ``rst_n`` has just entered.
+A command written while STATUS.CORE_RESET is 1 is therefore ignored, and an
+event raised while ``presetn`` is asserted is lost.
+
+5.2 Configuration
+-----------------
+
+The pclk side sends CTRL and THRESHOLD together after a write to either, after
+``presetn`` and when STATUS shows an invalid shadow while no transfer is under
+way. The core loads its shadow and sets the shadow-valid flag on delivery. It
+clears the flag on ``rst_n`` and for as long as it sees ``presetn``, and
+loads nothing into the shadow in that time. ``h_ready`` stays low while the
+flag is clear.
+STATUS.CFG_SYNCED is the synchronized flag, with no resend pending and no
+transfer under way.
+
+The shadow reaches the tiles, quantizer and report only through the sounding
+register, which changes at the first beat of a sounding.
+
+6 Resets
+========
+
+6.1 Reset nets
+--------------
+
+Each reset pin is synchronized by ``bfe_reset_sync``, which asserts at once,
+releases after two edges and is bypassed when ``test_mode`` is high. Its two
+flip-flops are the only ones with an asynchronous reset. Every other flip-flop
+has a synchronous reset or none. The reset nets are listed in the following
+table.
+
+===============  =====================================  =========================================
+Net              Source                                 Users
+===============  =====================================  =========================================
+core_port_rst_n  u_core_sync                            ``h_ready``, ``rpt_valid``, ``rpt_last``
+core_rst_n       core_port_rst_n, one edge later        H input, sounding, report, core crossings
+engine_rst_n     core_rst_n, one edge later, or ABORT   Scheduler, broadcast, drain, quantizer,
+                                                        H bank select, V completion flags
+tile_rst_n[k]    core_rst_n, two edges later, or ABORT  Tile k
+apb_port_rst_n   u_apb_sync                             ``apb_pready``
+apb_rst_n        apb_port_rst_n, one edge later         APB registers, pclk crossings
+===============  =====================================  =========================================
+
+6.2 Sequence
+------------
+
+The sequence after an assertion of ``rst_n`` is given in the following table,
+counted in edges of ``clk`` after the assertion.
+
+=====  ============================================================
+Edge   Event
+=====  ============================================================
+1      ``h_ready`` and ``rpt_valid`` fall. A beat accepted on this edge
+       enters the port register while the logic is still running
+2      H input, sounding, report and core crossings take their reset
+3      Engine units take their reset and ``tile_rst_n`` falls
+4      Each tile registers its reset
+=====  ============================================================
+
+On release, ``core_port_rst_n`` rises after two edges and every later stage
+one edge after the one before it. ``h_ready`` rises only when the logic
+behind it is out of reset and the shadow is valid again, which takes several
+pclk cycles. The sequence of ``presetn`` is the same on ``pclk``, with
+``apb_pready`` falling on the first edge. The register that sets
+``apb_pready`` also waits for the APB logic to leave reset, so no access is
+answered by logic that is still in reset.
+
+Neither reset touches the pass-through stages or the SRAM contents.
+
+7 Timing
+========
+
+All top paths are cut into single cycles of 1.0 ns. The SRAM outputs feed only
+a bank select or a chunk select before their next register. The quantizer is
+split into two short stages and the report beat is formed with a 4:1 select.
+
+The inputs in the following table drive logic ahead of their first register,
+because a valid and ready handshake must know on the edge itself whether a
+transfer happened.
+
+=======================  ============================================  =======
+Input                    Logic reached                                 Budget
+=======================  ============================================  =======
+``h_valid``, ``h_last``  ``h_ready`` register, beat index, close flag  450 ps
+``rpt_ready``            Output clock gate enable, queue read pointer  500 ps
+                         and count, last-beat flag
+APB inputs               Address decode and response registers         2.25 ns
+=======================  ============================================  =======
+
+The APB paths have 2.75 ns of the 5 ns pclk period, which lets the pclk
+registers answer in the first access cycle.
+
+8 Clock gates and test
+======================
+
+The top has six clock gates, each a ``bfe_clock_gate`` whose test enable is
+``scan_en`` or ``test_mode``. They are listed in the following table.
+
+==============================  ============================  ====  ==============================
+Instance                        Register                      Bits  Enable
+==============================  ============================  ====  ==============================
+u_bcast.u_data_gate             ``ld_data``                   128   Load read returned
+u_quant.u_pack_gate             Tone packer                   256   Quantized beat valid
+u_report.g_slot[s].u_slot_gate  Queue entry s, s from 0 to 2  64    Beat formed into entry s
+u_report.u_port_gate            ``rpt_valid``, ``rpt_data``,  66    ``rpt_ready``, an empty output
+                                ``rpt_last``                        register or the port reset
+==============================  ============================  ====  ==============================
+
+Scan chains 0 to 3 are wired in the RTL from ``scan_in`` through each tile in
+order of k to ``scan_out``. The top's own ``clk`` flip-flops are stitched in
+front of tile 0 after synthesis. Chain 4 holds the ``pclk`` flip-flops and is
+stitched after synthesis, so ``scan_out[4]`` is tied low in the RTL.

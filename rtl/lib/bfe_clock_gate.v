@@ -1,0 +1,19 @@
+// ----------------------------------------------------------------------------
+//  bfe_clock_gate.v   Integrated clock gate wrapper
+// ----------------------------------------------------------------------------
+
+module bfe_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+    ICGx1_ASAP7_75t_L u_icg (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule
