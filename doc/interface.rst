@@ -32,9 +32,9 @@ The following table lists the clock, reset and test ports.
 Port           Dir    Width  Description
 =============  =====  =====  ================================================
 clk            in     1      Core clock, 1.0 GHz
-rst_n          in     1      Core reset, active low, asynchronous assertion
+rst_n          in     1      Core reset, active low, asynchronous input
 pclk           in     1      APB clock, 200 MHz, asynchronous to clk
-presetn        in     1      APB reset, active low, asynchronous assertion
+presetn        in     1      APB reset, active low, asynchronous input
 scan_en        in     1      Scan shift enable, 0 in functional mode
 test_mode      in     1      Test mode, 0 in functional mode
 scan_in        in     5      Scan chain inputs (chains 0-3 clk, chain 4 pclk)
@@ -332,9 +332,9 @@ between them passes a two-flop synchronizer or is held data qualified by one.
 6.2 Resets
 ----------
 
-Each reset is asserted asynchronously at its synchronizer and released
-through it. The ready outputs of a domain (h_ready for clk, apb_pready for
-pclk) are registers that fall on the first clock edge after the reset is
+Each reset pin is sampled by a two-flop synchronizer, for assertion and
+release alike. The ready outputs of a domain (h_ready for clk, apb_pready for
+pclk) are registers that fall on the third clock edge after the reset is
 asserted, and the logic behind them takes its reset one cycle later. A
 transfer can therefore complete only on an edge at which the logic behind
 the port accepts it, and ready never changes between clock edges.

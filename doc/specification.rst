@@ -200,9 +200,10 @@ the clocks uses a two-flop synchronizer or held data qualified by one.
 6.2 Resets
 ----------
 
-rst_n and presetn are each asserted asynchronously at a synchronizer and
-released through it. The ready outputs of the domain fall on the first edge
-after assertion, and the logic behind them resets one cycle later, so no
+rst_n and presetn each pass a two-flop synchronizer, for assertion as well
+as release, so that no register behind them samples a reset edge inside its
+setup window. The ready outputs of the domain fall on the edge after the
+synchronizer asserts, and the logic behind them resets one cycle later, so no
 transfer completes while that logic is in reset. The tiles take a registered
 copy of the core reset. The minimum lengths (rst_n 8 clk cycles, presetn 4
 pclk cycles) and the effect of each reset are given in the interface

@@ -299,10 +299,12 @@ register, which changes at the first beat of a sounding.
 6.1 Reset nets
 --------------
 
-Each reset pin is synchronized by ``bfe_reset_sync``, which asserts at once,
-releases after two edges and is bypassed when ``test_mode`` is high. Its two
-flip-flops are the only ones with an asynchronous reset. Every other flip-flop
-has a synchronous reset or none. The reset nets are listed in the following
+Each reset pin is synchronized by ``bfe_reset_sync``, which asserts and
+releases after two edges and is bypassed when ``test_mode`` is high. Assertion
+is synchronized as well as release, so that ``h_ready`` and ``apb_pready``
+never sample a reset edge inside their setup window and cannot go metastable
+in front of a running neighbour. No flip-flop has an asynchronous reset. The
+two synchronizer flip-flops of each reset stay off the scan chains. The reset nets are listed in the following
 table.
 
 ===============  =====================================  =========================================
@@ -326,18 +328,19 @@ counted in edges of ``clk`` after the assertion.
 =====  ============================================================
 Edge   Event
 =====  ============================================================
-1      ``h_ready`` and ``rpt_valid`` fall. A beat accepted on this edge
+1, 2   The synchronizer samples the assertion
+3      ``h_ready`` and ``rpt_valid`` fall. A beat accepted on this edge
        enters the port register while the logic is still running
-2      H input, sounding, report and core crossings take their reset
-3      Engine units take their reset and ``tile_rst_n`` falls
-4      Each tile registers its reset
+4      H input, sounding, report and core crossings take their reset
+5      Engine units take their reset and ``tile_rst_n`` falls
+6      Each tile registers its reset
 =====  ============================================================
 
 On release, ``core_port_rst_n`` rises after two edges and every later stage
 one edge after the one before it. ``h_ready`` rises only when the logic
 behind it is out of reset and the shadow is valid again, which takes several
 pclk cycles. The sequence of ``presetn`` is the same on ``pclk``, with
-``apb_pready`` falling on the first edge. The register that sets
+``apb_pready`` falling on the third edge. The register that sets
 ``apb_pready`` also waits for the APB logic to leave reset, so no access is
 answered by logic that is still in reset.
 

@@ -9,8 +9,13 @@ module bfe_top_tb;
   // Constants
   // ---------------------------------------------------------------------------
   localparam int TONES          = 114;
+  localparam int TILES          = 12;
   localparam int H_BEATS        = 456;
   localparam int BUDGET         = 14000;
+
+  // Edges after a reset is asserted until the domain's ready register falls
+  // (two synchronizer stages and the register itself)
+  localparam int RESET_EDGES    = 3;
   localparam int THRESHOLD_CASE = 48;
 
   localparam logic [11:0] A_CTRL          = 12'h000;
@@ -425,10 +430,10 @@ module bfe_top_tb;
 
   // tone of the case at position p. A rotated sounding carries tone
   // (p + rotation) mod 114. The special order carries only the special tones,
-  // placed so that at uniform tone time each tile (p mod 16) meets a different
+  // placed so that at uniform tone time each tile (p mod TILES) meets a different
   // one in each of its waves.
   function automatic int tone_at(int order, int rotation, int p);
-    if (order == ORDER_SPECIAL) return SPECIAL[(p % 16 + p / 16 + rotation) % 8];
+    if (order == ORDER_SPECIAL) return SPECIAL[(p % TILES + p / TILES + rotation) % 8];
     return (p + rotation) % TONES;
   endfunction
 
@@ -591,11 +596,11 @@ module bfe_top_tb;
 
     // h_ready
     if (checks_on && h_ready) begin
-      if (rst_low_edges >= 2)
+      if (rst_low_edges >= RESET_EDGES + 1)
         fail("h_ready high while rst_n is asserted");
       else if (rst_n && rst_seen && rst_high_edges <= 3)
         fail($sformatf("h_ready high %0d cycle(s) after rst_n release", rst_high_edges));
-      else if (!presetn && $realtime - prst_fall_t >= 10.0 * period)
+      else if (!presetn && $realtime - prst_fall_t >= (RESET_EDGES + 1) * pclk_period + 6.0 * period)
         fail("h_ready high while presetn is asserted");
       else if (presetn && $realtime - prst_rise_t < 3.0 * period)
         fail("h_ready high right after presetn release");
@@ -622,7 +627,7 @@ module bfe_top_tb;
       if (rpt_valid) begin
         if (core_state == C_REPORT && rst_low_edges == 0) begin
           check_report_beat(rpt_ready);
-        end else if (rst_low_edges == 0 || rst_low_edges > 2) begin
+        end else if (rst_low_edges == 0 || rst_low_edges > RESET_EDGES + 1) begin
           fail($sformatf("rpt_valid high with no report due (state %s)", core_state.name()));
         end
       end
@@ -996,7 +1001,7 @@ module bfe_top_tb;
     irq_known = ((ist_unknown & reg_ien[2:0]) == 3'b0);
     for (int i = 0; i < 3; i++)
       if (reg_ien[i] && $realtime < ist_pend_end[i]) irq_known = 1'b0;
-    if (prst_low_edges == 1 || prst_low_edges == 2) irq_known = 1'b0;
+    if (prst_low_edges >= 1 && prst_low_edges <= RESET_EDGES + 1) irq_known = 1'b0;
     if (irq_skip != 0) begin
       irq_known = 1'b0;
       irq_skip--;
@@ -1012,7 +1017,7 @@ module bfe_top_tb;
         complete_transfer(!presetn);
         completed = 1'b1;
       end else begin
-        if (checks_on && presetn && m_waits == 0 && is_pclk_reg(a) && m_setup_prst > 3)
+        if (checks_on && presetn && m_waits == 0 && is_pclk_reg(a) && m_setup_prst > RESET_EDGES + 2)
           fail($sformatf("%s of %03h took a wait state", access_name(m_req.write), a));
         m_waits++;
         if (m_waits == 64) begin

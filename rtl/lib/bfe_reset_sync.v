@@ -11,15 +11,12 @@ module bfe_reset_sync (
   reg first_stage_n;
   reg second_stage_n;
 
-  // Asynchronous assertion, synchronous release
-  always @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      first_stage_n <= 1'b0;
-      second_stage_n <= 1'b0;
-    end else begin
-      first_stage_n <= 1'b1;
-      second_stage_n <= first_stage_n;
-    end
+  // Assertion and release both pass two stages, so that the ready registers
+  // behind this synchronizer never sample a reset edge inside their setup
+  // window and cannot present a metastable ready to a running neighbour.
+  always @(posedge clk) begin
+    first_stage_n <= rst_in_n;
+    second_stage_n <= first_stage_n;
   end
 
   // The reset pin drives the logic directly in test mode

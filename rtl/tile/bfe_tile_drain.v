@@ -79,15 +79,26 @@ module bfe_tile_drain (
 
     // The values are stored by index and picked in rank order at beats 16
     // and 17, which keeps the sort and the scaling in parallel.
+    // Position n takes the index whose rank is n. Ranks are distinct, so
+    // exactly one index matches each position.
+    wire [7:0] order_next;
+
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : g_order
+            localparam [1:0] POSITION = i;
+            assign order_next[2*i+:2] = (rank[0] == POSITION) ? 2'd0
+                                      : (rank[1] == POSITION) ? 2'd1
+                                      : (rank[2] == POSITION) ? 2'd2
+                                      : 2'd3;
+        end
+    endgenerate
+
     reg [7:0]  order;
     reg [63:0] value_by_index;
 
     always @(posedge clk) begin
         if ((state == IDLE) && start) begin
-            order[2*rank[0]+:2] <= 2'd0;
-            order[2*rank[1]+:2] <= 2'd1;
-            order[2*rank[2]+:2] <= 2'd2;
-            order[2*rank[3]+:2] <= 2'd3;
+            order <= order_next;
             value_by_index <= {scaled[3], scaled[2], scaled[1], scaled[0]};
         end
     end

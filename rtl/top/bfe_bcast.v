@@ -2,7 +2,7 @@
 // bfe_bcast.v : load broadcast from the H store to the tiles
 // =============================================================================
 module bfe_bcast #(
-  parameter NUM_TILES = 16
+  parameter NUM_TILES = 12
 ) (
   input  wire                 clk,
   input  wire                 rst_n,

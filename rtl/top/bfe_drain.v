@@ -2,7 +2,7 @@
 // bfe_drain.v : drain grant and beat capture
 // =============================================================================
 module bfe_drain #(
-  parameter NUM_TILES = 16
+  parameter NUM_TILES = 12
 ) (
   input  wire                    clk,
   input  wire                    rst_n,

@@ -2,7 +2,7 @@
 // bfe_report.v : report stream, counters and tile occupancy
 // =============================================================================
 module bfe_report #(
-  parameter NUM_TILES = 16
+  parameter NUM_TILES = 12
 ) (
   input  wire                 clk,
   input  wire                 port_rst_n,

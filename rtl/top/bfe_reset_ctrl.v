@@ -2,7 +2,7 @@
 // bfe_reset_ctrl.v : staged resets and tile reset tree
 // =============================================================================
 module bfe_reset_ctrl #(
-  parameter NUM_TILES = 16
+  parameter NUM_TILES = 12
 ) (
   input  wire                 clk,
   input  wire                 rst_n,

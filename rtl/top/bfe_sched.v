@@ -2,7 +2,7 @@
 // bfe_sched.v : tone scheduler and per-tile tone table
 // =============================================================================
 module bfe_sched #(
-  parameter NUM_TILES = 16
+  parameter NUM_TILES = 12
 ) (
   input  wire                   clk,
   input  wire                   rst_n,

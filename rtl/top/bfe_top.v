@@ -2,7 +2,7 @@
 // bfe_top.v : Luverne-BFE top level
 // =============================================================================
 module bfe_top #(
-  parameter NUM_TILES = 16
+  parameter NUM_TILES = 12
 ) (
   // Clocks, resets and test
   input  wire         clk,
