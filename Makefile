@@ -31,8 +31,8 @@ bench-tile:
 	signoff run signoff/bfe_tile.toml --only lock,design,bench --out build/signoff/bench_tile
 
 mutants:
-	signoff run signoff/bfe_top.toml --only mutants --out build/signoff/mutants_top
-	signoff run signoff/bfe_tile.toml --only mutants --out build/signoff/mutants_tile
+	signoff run signoff/bfe_top.toml --only mutants -j $(THREADS) --out build/signoff/mutants_top
+	signoff run signoff/bfe_tile.toml --only mutants -j $(THREADS) --out build/signoff/mutants_tile
 
 test: check-model bench-top bench-tile
 
