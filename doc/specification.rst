@@ -12,7 +12,7 @@ Luverne-BFE specification
 Luverne-BFE computes the non-compressed V-matrix beamforming feedback of an
 802.11n beamformee for one 40 MHz sounding of 114 tones. The channel estimate
 of each tone is a 4x4 complex matrix with 16-bit I and Q. A tone scheduler
-hands each tone to one of ``NUM_TILES`` identical SVD tiles (default 16). Each
+hands each tone to one of ``NUM_TILES`` identical SVD tiles (12, see 8.1). Each
 tile runs a two-sided complex Jacobi SVD on two pipelined CORDIC units and
 returns V and the four singular values. The top quantizes V, stores it in tone
 order and streams the report on a 64-bit output. Firmware reads the singular
@@ -101,7 +101,9 @@ ends about ceil(114 / NUM_TILES) * T - 456 + 4 * NUM_TILES cycles after beat
 tones complete.
 
 The table gives the cycles per tone that each legal tile count allows, with
-the 1,300 cycles a tone that the requirements estimate.
+the 1,300 cycles a tone that the requirements estimate. The tile as built
+takes 804 cycles from its first load beat to its drain request and 835 cycles
+of busy time a tone on the workload, so 12 tiles leave a wide margin.
 
 =========  =================  ==================  ===========================
 Tiles      Tones per tile     Allowed T (cycles)  Report at T = 1,300
@@ -113,7 +115,8 @@ Tiles      Tones per tile     Allowed T (cycles)  Report at T = 1,300
 
 The tile's schedule and its measured cycles per tone are in ``doc/tile.rst``.
 The workload run of the testbench prints ``FIGURE report_cycles`` and
-``FIGURE tone_cycles``.
+``FIGURE tone_cycles``. With 12 tiles it measured 8,031 and 835 cycles
+(``signoff run signoff/bfe_top.toml --only bench`` at commit befa063).
 
 Sweep limits 5 and 6 take about 1.25 and 1.5 times as long and can exceed the
 budget. IRQ_STATUS.OVERRUN flags a report that took more than 14,000 cycles.
@@ -268,6 +271,24 @@ the channels and margins. Top pins are on M5 on the south edge (H input in
 the west half, report in the east half, APB, clocks, resets and scan in the
 centre) and on M6 on the west (pt_in) and east (pt_out) edges within the
 height of the south strip.
+
+8.1 Tile count and planned size
+-------------------------------
+
+The first synthesis of the tile gave about 76,800 cells and 8,270 um2 of cell
+area, and its placement 73,400 cells, against the planned 24,000 cells and
+3,300 um2. The register file alone takes about 21,800 cells, because each of
+its four read ports is a 32:1 mux of 32 bits built from two-input gates, and
+the two CORDIC units take about 28,000. The top's own logic came to about
+7,300 cells. The placed total is therefore about 73,400 x NUM_TILES + 14,000
+cells, which is 895,000 with 12 tiles and 1,188,000 with 16. Twelve tiles
+come nearest the planned 396,000 placed cells, so ``NUM_TILES`` is 12. No
+function was removed or added to reach a size, and the planned size of the
+design is corrected to these figures.
+
+With 12 tiles the array is four tiles wide and three high. The outline and
+its channels are derived from the measured areas in the floorplan scripts
+(``flow/scripts/top_floorplan.tcl``) and reported in ``runs/``.
 
 9 Power
 =======
