@@ -42,7 +42,7 @@ test: check-model bench-top bench-tile
 
 include flow/flow.mk
 
-early: tile-place top-synth
+early: tile-abstract top-synth
 	signoff run signoff/bfe_tile.toml --early build/bfe_tile/4_place.odb --out build/signoff/early_tile
 	signoff run signoff/bfe_top.toml --early build/bfe_top/1_synth.v --out build/signoff/early_top
 

@@ -18,8 +18,9 @@ register block in the pclk domain configures the core through a set of clock
 crossings. The 289-bit pass-through bus has two register stages of its own and
 shares nothing else with the engine.
 
-Every port is registered next to its pin. A few inputs reach a small amount
-of logic ahead of their first register, as section 7 explains. The ports,
+Every port is registered next to its pin. Only the report output and the APB
+inputs reach a small amount of logic ahead of their first register, as
+section 7 explains. The ports,
 protocols and registers are specified in the interface document, and this
 document describes the units that implement them.
 
@@ -37,12 +38,13 @@ bfe_apb_regs       u_apb_regs                   APB slave, CTRL, THRESHOLD, CMD,
 bfe_cdc            u_cdc                        Crossings, shadow configuration, core-domain reads
 bfe_cdc_handshake  u_cdc.u_cfg, u_cmd, u_event  Four-phase transfer of held data
 bfe_sounding       u_sounding                   Sounding register and sounding state machine
-bfe_h_in           u_h_in                       H port, beat count, h_last check, drop state
+bfe_h_in           u_h_in                       H port register, beat count, h_last check, drop
+                                                state
 bfe_h_store        u_h_store                    Two 256 x 128 H banks (u_bank0, u_bank1)
 bfe_sched          u_sched                      Tone scheduler and per-tile tone table
-bfe_bcast          u_bcast                      Load reads and the 128-bit broadcast register
+bfe_bcast          u_bcast                      Load reads, broadcast register, column copies
 bfe_tile           g_tile[k].u_tile             SVD tile k, k from 0 to NUM_TILES - 1
-bfe_drain          u_drain                      Round-robin drain grant and beat capture
+bfe_drain          u_drain                      Round-robin drain grant and column capture tree
 bfe_quant          u_quant                      Quantizer and tone packer
 bfe_v_store        u_v_store                    256 x 128 V store and tone completion flags
 bfe_sv_store       u_sv_store                   128 x 64 singular-value store
@@ -60,16 +62,17 @@ or writes it.
 3.1 H input and H store
 -----------------------
 
-The port registers take ``h_data``, ``h_last`` and the accept flag on every
-edge. A beat index counts accepted beats at the port, so that the port knows
-that the next beat is beat 455 before it arrives. In the following cycle
-``bfe_h_in`` checks the beat and writes it straight from the port register to
-the H store. Tone t is written to bank t mod 2 at word (t div 2) x 4 + r for
-row r, which is the beat index with bit 2 taken out as the bank select.
+``h_valid``, ``h_last`` and ``h_data`` go only to the port register, which
+also takes the shadow configuration with every beat. The port register holds
+``in_valid`` (``h_valid`` and ``h_ready``), ``in_last`` and ``in_data``. In the
+following cycle ``bfe_h_in`` counts the beat, checks ``h_last`` and writes the
+beat straight from the port register to the H store. Tone t is written to
+bank t mod 2 at word (t div 2) x 4 + r for row r, which is the beat index with
+bit 2 taken out as the bank select.
 
 After the write of row 3, the count of stored tones advances. The scheduler
 compares its next tone with this count, so a tone is loaded no earlier than
-the cycle after its last row was written.
+two cycles after its last row was written.
 
 An H write and a load read can address one bank in the same cycle. The write
 always takes the bank and the read is granted one or more cycles later.
@@ -78,44 +81,95 @@ always takes the bank and the read is granted one or more cycles later.
 --------------------------------
 
 ``bfe_sched`` gives tones in order to the lowest-numbered idle tile and
-records the tone in that tile's entry of the tone table. A tile becomes idle
-again on the cycle after the top captures its ``dr_last``. ``bfe_bcast`` reads
-the four rows of the tone, one read per cycle unless a write holds the bank.
-The SRAM output goes through the bank select straight into the broadcast
-register ``ld_data``, and ``ld_valid`` of the chosen tile rises in the same
-cycle. A load therefore takes four beats with gaps where reads waited. The
-scheduler starts the next load only after the last beat of the previous one
-is in the broadcast register, so that the tile select of that beat is never
-overwritten. A tone takes seven cycles to load when no write interferes.
+records the tone in that tile's entry of the tone table. The choice of tile,
+the test for an idle tile and the test for a stored tone are registered, so
+they are one cycle old when a load starts. This is safe because a tile leaves
+idle only through a load, and the loader is busy for several cycles after
+each one. A tile becomes idle again on the cycle after the drain releases it.
 
-3.3 Drain and quantizer
------------------------
+``bfe_bcast`` reads the four rows of the tone, one read per cycle unless a
+write holds the bank. The SRAM output goes through the bank select into the
+broadcast register at the array base. In the next cycle the row is copied
+into the column register of the chosen tile's array column, next to the
+column's foot, and ``ld_valid`` of that tile rises. Each column register
+feeds only the tiles of its column and is clocked only when one of them
+takes a row. The scheduler starts the next load only after the last row of
+the previous one has left the broadcast register. A tone takes eight cycles
+to load when no write interferes, from the load request to the last row at
+the tile pins.
 
-``bfe_drain`` registers the ``dr_req`` lines and chooses the next tile
-round-robin, starting after the last granted tile. The choice is itself
-registered, so it may be one cycle old. This is safe because a request stays
-up until its grant and the choice is used only while no packet is open. The
-grant is a one-cycle pulse on ``dr_grant``. The granted tile's ``dr_valid``,
-``dr_data`` and ``dr_last`` pass an AND-OR select into the capture registers.
-The next grant follows the capture of ``dr_last``.
+Tiles are numbered in a snake from the south-west corner of the array, four
+to a row. The following table gives the tiles of each column for 12 tiles,
+from south to north.
 
-The capture stage counts beats. Beats 0 to 15 enter the quantizer, and beats
-16 and 17 are written to the singular-value store at word t as
-``{sigma_3, sigma_2, sigma_1, sigma_0}`` in the cycle that beat 17 is held in
-the capture register.
+======  ==============
+Column  Tiles
+======  ==============
+0       0, 7, 8
+1       1, 6, 9
+2       2, 5, 10
+3       3, 4, 11
+======  ==============
 
-The quantizer has two stages. For k = 16 - Nb, the first takes abs(x) >>
-(k - 1) from the top bits of x. For a negative x it uses the inverted field,
-plus one only when the bits below k - 1 are zero, so that no 16-bit negation
-is needed. The second stage adds the rounding bit, saturates to
-2^(Nb-1) - 1 and restores the sign. Each beat then enters a 256-bit packer at
-bit 30 x Nb and the packer shifts down by 2 x Nb, so after 16 beats the tone's
-32 x Nb bits start at bit 0 with Re before Im. Bits above 32 x Nb are zero.
-Word 2t (packer bits 127 to 0) and word 2t + 1 (bits 255 to 128) are written
-in the two cycles after beat 15, and the completion flag of tone t is set with
-the second write.
+3.3 Drain
+---------
 
-3.4 Report
+``bfe_drain`` registers the ``dr_req`` lines once at the column foot and once
+at the controller, and chooses the next tile round-robin, starting after the
+last granted tile. The choice is registered too. It can therefore be three
+cycles old, which is safe because a request stays up until its grant and the
+choice is used only while no packet is open. The grant is a one-cycle pulse
+that is registered again at the column foot before it reaches ``dr_grant``.
+
+The beats of a packet travel through a tree of two register stages. At the
+foot of each column the ``dr_valid``, ``dr_data`` and ``dr_last`` of the
+column's tiles are masked with the owner flag of each tile and ORed into the
+column register. These are the registers that the clock tree balances to the
+tiles. At the array interface the four column registers are ORed into the
+capture register. Only the granted tile sends, so at most one column carries
+a beat in any cycle. The controller counts beats in the capture register and
+releases the tile on the cycle after it holds ``dr_last``. The next grant
+follows one cycle later.
+
+The following table gives the timing of a packet, counted in cycles from the
+cycle in which the controller's grant register is set.
+
+=====  ==========================================================
+Cycle  Event
+=====  ==========================================================
+0      Grant register set at the controller
+1      ``dr_grant`` high at the tile pin
+5      Beat 0 at the tile pins (``dr_valid``), beat 17 in cycle 22
+6      Beat 0 in the column register
+7      Beat 0 in the capture register, beat 17 in cycle 24
+24     Singular values written
+25     Tile released to the scheduler
+26     Earliest next grant
+=====  ==========================================================
+
+Beats 0 to 15 enter the quantizer, and beats 16 and 17 are written to the
+singular-value store at word t as ``{sigma_3, sigma_2, sigma_1, sigma_0}`` in
+the cycle that beat 17 is held in the capture register.
+
+3.4 Quantizer
+-------------
+
+The quantizer has four stages. The first registers the beat and Nb again in
+the east half, because the capture register is at the array interface. For
+k = 16 - Nb, the second takes abs(x) >> (k - 1) from the top bits of x. For a
+negative x it uses the inverted field, plus one only when the bits below
+k - 1 are zero, so that no 16-bit negation is needed. The third adds the
+rounding bit and saturates to 2^(Nb-1) - 1, and it detects saturation from the
+field and the rounding bit beside the addition. The fourth restores the sign.
+
+Each beat then enters a 256-bit packer at bit 30 x Nb and the packer shifts
+down by 2 x Nb, so after 16 beats the tone's 32 x Nb bits start at bit 0 with
+Re before Im. Bits above 32 x Nb are zero. Word 2t (packer bits 127 to 0) and
+word 2t + 1 (bits 255 to 128) are written five and six cycles after beat 15
+is in the capture register, and the completion flag of tone t is set with the
+second write.
+
+3.5 Report
 ----------
 
 ``bfe_report`` reads the V store in tone order once the sounding state
@@ -134,21 +188,25 @@ Nb     Chunks per tone   Chunks in word 2t     Chunks in word 2t+1
 
 Each read of the V store yields one beat or none. It takes two chunks of one
 word, or the chunk held from the previous word with the first chunk of this
-word, or only holds the single last chunk of a word for the next read. The
+word, or only holds the single last chunk of a word for the next read. A
+count of the chunks left in the current word marks the end of the word. The
 beat is formed from the SRAM output in the cycle after the read and enters a
 three-entry queue. A report has 114 x Nb chunks, an even number, so its last
 beat is always full. A read that forms a beat
 is issued only while the queue and the beat in flight leave a free entry.
 Three entries are needed for one beat per cycle, since a read is issued on
 the count of the cycle before the port's last pop. A read of tone t waits for
-its completion flag, and a drain write to the V store always goes first.
+its completion flag, and a drain write to the V store always goes first. The
+flag of the current tone is registered, and the flag of the next tone is
+taken in the cycle that the tone advances, so the check adds no cycle
+between tones.
 
 The output register ``rpt_valid``, ``rpt_data`` and ``rpt_last`` sits behind
 its own clock gate, whose enable is ``rpt_ready`` or an empty output
 register. The register therefore holds its beat for as long as the sink
 stalls.
 
-3.5 Counters
+3.6 Counters
 ------------
 
 The counters count edges of ``clk`` as the following table gives.
@@ -178,8 +236,8 @@ All three are cleared by ``rst_n``.
 ------------
 
 ``bfe_sounding`` holds the sounding register and the state of the sounding.
-The sounding register takes the shadow configuration when the first beat of
-a sounding is checked. SWEEPS of 0 is stored as 1 and SWEEPS of 7 as 6. The
+When the first beat of a sounding is checked, the sounding register takes
+the configuration that the port register captured with that beat. SWEEPS of 0 is stored as 1 and SWEEPS of 7 as 6. The
 states are listed in the following table.
 
 =======  ===========================================  ========================
@@ -213,9 +271,18 @@ discarded. It is left after a beat with ``h_last`` or on CMD.RESYNC, which
 also restarts the beat index and so assumes an idle source. Nothing is
 written to the H store in the drop state.
 
-``h_ready`` is closed for at least two cycles after every beat that carries
-``h_last`` or is beat 455. This gives the check of that beat time to move the
-sounding state machine before the port opens again.
+``h_ready`` is set from registers only and cannot see the beat on offer. It
+follows three rules:
+
+- While the next beat to arrive is beat 455, ``h_ready`` is high for single
+  cycles only. It is therefore already low on the edge after beat 455 is
+  accepted, as section 3.1 of the interface document requires.
+- In the cycle after a beat that carries ``h_last`` or is beat 455 is
+  accepted, ``h_ready`` is set low, so that the check of that beat moves the
+  sounding state machine before the port opens again.
+- A beat that is accepted on the edge after an early ``h_last`` waits in the
+  port register until the abort of section 4.1 has ended, and then starts the
+  next sounding. ``h_ready`` stays low while it waits.
 
 4.3 Core-domain reads
 ---------------------
@@ -349,41 +416,60 @@ Neither reset touches the pass-through stages or the SRAM contents.
 7 Timing
 ========
 
-All top paths are cut into single cycles of 1.0 ns. The SRAM outputs feed only
-a bank select or a chunk select before their next register. The quantizer is
-split into two short stages and the report beat is formed with a 4:1 select.
+All top paths are cut into single cycles of 1.0 ns, and no path crosses the
+tile array in one cycle. The wires between the array interface and the tiles
+are split at the column feet in both directions: the load data, the drain
+beats, the drain requests and the grants. The SRAM outputs feed only a bank
+select or a chunk select before their next register.
 
-The inputs in the following table drive logic ahead of their first register,
-because a valid and ready handshake must know on the edge itself whether a
-transfer happened.
+The inputs in the following table drive logic ahead of their first register.
 
-=======================  ============================================  =======
-Input                    Logic reached                                 Budget
-=======================  ============================================  =======
-``h_valid``, ``h_last``  ``h_ready`` register, beat index, close flag  450 ps
-``rpt_ready``            Output clock gate enable, queue read pointer  500 ps
-                         and count, last-beat flag
-APB inputs               Address decode and response registers         2.25 ns
-=======================  ============================================  =======
+==============  ============================================  =======
+Input           Logic reached                                 Budget
+==============  ============================================  =======
+``h_valid``     ``in_valid`` through three gates              450 ps
+``h_last``      ``in_last`` through the hold select           450 ps
+``h_data``      ``in_data`` through the hold select           450 ps
+``rpt_ready``   Output clock gate enable, queue read pointer  500 ps
+                and count, last-beat flag
+APB inputs      Address decode and response registers         2.25 ns
+==============  ============================================  =======
 
 The APB paths have 2.75 ns of the 5 ns pclk period, which lets the pclk
 registers answer in the first access cycle.
 
+The deepest register-to-register paths of the top are listed in the
+following table. They are counted in ASAP7 cells other than buffers and
+inverters, after a flat synthesis with the flow's area-oriented ABC script.
+Each of them stays inside one unit.
+
+==============================================  =====
+Path                                            Cells
+==============================================  =====
+``u_report`` 16-bit and 24-bit counters         13-14
+Report chunk sequence to the tone count         12
+Drain round-robin choice                        11
+Quantizer, abs(x) >> (k - 1)                    11
+Quantizer, rounding and saturation              10
+==============================================  =====
+
 8 Clock gates and test
 ======================
 
-The top has six clock gates, each a ``bfe_clock_gate`` whose test enable is
+The top has ten clock gates, each a ``bfe_clock_gate`` whose test enable is
 ``scan_en`` or ``test_mode``. They are listed in the following table.
 
-==============================  ============================  ====  ==============================
-Instance                        Register                      Bits  Enable
-==============================  ============================  ====  ==============================
-u_bcast.u_data_gate             ``ld_data``                   128   Load read returned
-u_quant.u_pack_gate             Tone packer                   256   Quantized beat valid
-u_report.g_slot[s].u_slot_gate  Queue entry s, s from 0 to 2  64    Beat formed into entry s
-u_report.u_port_gate            ``rpt_valid``, ``rpt_data``,  66    ``rpt_ready``, an empty output
-                                ``rpt_last``                        register or the port reset
-==============================  ============================  ====  ==============================
+=================================  ============================  ====  ==============================
+Instance                           Register                      Bits  Enable
+=================================  ============================  ====  ==============================
+u_bcast.u_data_gate                Broadcast register            128   Load read returned
+u_bcast.g_column[c].u_column_gate  Column register c, c from 0   128   Row for a tile of column c
+                                   to 3
+u_quant.u_pack_gate                Tone packer                   256   Quantized beat valid
+u_report.g_slot[s].u_slot_gate     Queue entry s, s from 0 to 2  64    Beat formed into entry s
+u_report.u_port_gate               ``rpt_valid``, ``rpt_data``,  66    ``rpt_ready``, an empty output
+                                   ``rpt_last``                        register or the port reset
+=================================  ============================  ====  ==============================
 
 Scan chains 0 to 3 are wired in the RTL from ``scan_in`` through each tile in
 order of k to ``scan_out``. The top's own ``clk`` flip-flops are stitched in

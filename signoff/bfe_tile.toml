@@ -16,3 +16,30 @@ ports  = ["scan_in*", "scan_out*"]
 hold   = { scan_en = 0, test_mode = 0 }
 stage  = "layout"
 reason = "scan flops and chains are added after synthesis"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/bfe_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bfe_tile.shift.sdc"]
+
+# Tile port budgets, 40% of the period inside the tile
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0

@@ -600,7 +600,9 @@ module bfe_top_tb;
         fail("h_ready high while rst_n is asserted");
       else if (rst_n && rst_seen && rst_high_edges <= 3)
         fail($sformatf("h_ready high %0d cycle(s) after rst_n release", rst_high_edges));
-      else if (!presetn && $realtime - prst_fall_t >= (RESET_EDGES + 1) * pclk_period + 6.0 * period)
+      // presetn can fall on this very edge, before its time is recorded
+      else if (!presetn && prst_fall_t > prst_rise_t &&
+               $realtime - prst_fall_t >= (RESET_EDGES + 1) * pclk_period + 6.0 * period)
         fail("h_ready high while presetn is asserted");
       else if (presetn && $realtime - prst_rise_t < 3.0 * period)
         fail("h_ready high right after presetn release");

@@ -7,7 +7,10 @@
 # ----------------------------------------------------------------------------
 set utilization       0.50      ;# cells over core, from synthesized area
 set utilization_max   0.68      ;# placed limit before routing is at risk
-set aspect            1.710     ;# core width over height (106 x 62 um)
+# Twelve tiles stand four wide and three high under a 1.1:1 top outline at
+# 52%, with 10 um channels and 16 um insets, which asks for tiles about
+# 145 x 107 um at the measured area.
+set aspect            1.36      ;# core width over height
 set core_margin       1.08      ;# die edge to core, 20 sites or 4 rows
 set x_grid            0.432     ;# common step of sites and M5 tracks
 set row_height        0.27

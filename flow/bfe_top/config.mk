@@ -13,7 +13,6 @@ export PLATFORM        = asap7
 export VERILOG_FILES    = $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/lib/*.v)) $(sort $(wildcard rtl/tile/*.v))
 export SYNTH_BLACKBOXES = bfe_tile
 export SYNTH_CANONICALIZE_TCL = flow/bfe_top/canonicalize.tcl
-export VERILOG_TOP_PARAMS = NUM_TILES 16
 # The slang front end reads the RTL's immediate assertions and drops them.
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE         = constraints/bfe_top.flow.sdc

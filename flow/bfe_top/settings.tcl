@@ -18,11 +18,11 @@ set row_height        0.27
 # ----------------------------------------------------------------------------
 set tile_master       bfe_tile
 set tile_columns      4
-set tile_rows         4
+set tile_rows         3
 set tile_channel      10.0      ;# plain channel between tiles
 set tile_channel_max  12.0
 set strip_height      150.0     ;# nominal, the outline decides
-set sram_edge_margin  24.0      ;# west and east ends keep the pass-through stage
+set sram_pair_centres {0.3 0.7} ;# H pair and report pair, in core widths
 set sram_gap          40.0      ;# between SRAMs that face each other
 set macro_halo        2.0
 

@@ -18,20 +18,26 @@ module bfe_bcast #(
   output wire [7:0]           read_address,
   input  wire                 read_grant,
   input  wire [127:0]         read_data,
-  // Tiles
+  // Tiles, one data copy per array column
   output reg  [NUM_TILES-1:0] ld_valid,
-  output reg  [127:0]         ld_data
+  output wire [511:0]         ld_data
 );
+
+  // The array is four tiles wide and at most four high
+  localparam COLUMNS = 4;
+  localparam ROWS = NUM_TILES / COLUMNS;
 
   reg                 active;
   reg                 fetched;
   reg [NUM_TILES-1:0] tile;
   reg [6:0]           tone;
   reg [1:0]           row;
+  reg [NUM_TILES-1:0] base_valid;
+  reg [127:0]         base_data;
   wire                data_clk;
 
   // The next load is taken only after the last beat has left, so that
-  // tile still selects the right ld_valid
+  // tile still selects the right base_valid
   assign ready = ~active & ~fetched;
 
   assign read_enable = active;
@@ -45,10 +51,12 @@ module bfe_bcast #(
       tile <= {NUM_TILES{1'b0}};
       tone <= 7'd0;
       row <= 2'd0;
+      base_valid <= {NUM_TILES{1'b0}};
       ld_valid <= {NUM_TILES{1'b0}};
     end else begin
       fetched <= read_grant;
-      ld_valid <= tile & {NUM_TILES{fetched}};
+      base_valid <= tile & {NUM_TILES{fetched}};
+      ld_valid <= base_valid;
       if (load) begin
         active <= 1'b1;
         tile <= load_tile;
@@ -63,7 +71,9 @@ module bfe_bcast #(
     end
   end
 
-  // Broadcast register at the base of the array
+  // ---------------------------------------------------------------------------
+  // Broadcast register at the array base
+  // ---------------------------------------------------------------------------
   bfe_clock_gate u_data_gate (
     .clk         (clk),
     .enable      (fetched),
@@ -72,7 +82,45 @@ module bfe_bcast #(
   );
 
   always @(posedge data_clk) begin
-    ld_data <= read_data;
+    base_data <= read_data;
   end
+
+  // ---------------------------------------------------------------------------
+  // Column copies at the foot of each array column
+  // ---------------------------------------------------------------------------
+  // Each copy drives only the tiles of its own column and is clocked only
+  // when one of them takes a beat. Tiles are numbered in a snake from the
+  // south-west corner, as in the drain.
+  genvar c;
+  genvar r;
+  generate
+    for (c = 0; c < COLUMNS; c = c + 1) begin : g_column
+      wire [3:0]   row_load;
+      wire         column_clk;
+      reg  [127:0] column_data;
+
+      for (r = 0; r < 4; r = r + 1) begin : g_row
+        if (r < ROWS) begin : g_tile
+          localparam TILE = r * COLUMNS + ((r % 2 == 1) ? COLUMNS - 1 - c : c);
+          assign row_load[r] = base_valid[TILE];
+        end else begin : g_empty
+          assign row_load[r] = 1'b0;
+        end
+      end
+
+      bfe_clock_gate u_column_gate (
+        .clk         (clk),
+        .enable      ((row_load[0] | row_load[1]) | (row_load[2] | row_load[3])),
+        .test_enable (gate_test),
+        .gated_clk   (column_clk)
+      );
+
+      always @(posedge column_clk) begin
+        column_data <= base_data;
+      end
+
+      assign ld_data[c*128 +: 128] = column_data;
+    end
+  endgenerate
 
 endmodule

@@ -17,6 +17,7 @@ module bfe_report #(
   // V store
   output wire [6:0]           query_tone,
   input  wire                 query_done,
+  input  wire                 query_next,
   output wire                 read_enable,
   output wire [7:0]           read_address,
   input  wire                 read_grant,
@@ -42,61 +43,84 @@ module bfe_report #(
   // A tone is 4, 5, 6 or 8 chunks of 32 bits: four in word 2t and the rest
   // in word 2t + 1. Each read takes two chunks of one word, or a chunk held
   // from the word before and one chunk, or holds a single last chunk.
+  // left counts the chunks of the current word not yet read, so that the
+  // end of a word is known without any arithmetic on Nb.
   reg  [6:0] tone;
   reg        word;
   reg  [1:0] pointer;
+  reg  [2:0] left;
   reg        carry;
   reg        finished;
+  reg        tone_ready;
   reg  [2:0] extra_chunks;
-  wire [2:0] word_chunks;
-  wire [2:0] remaining;
+  wire       single;
   wire       produce;
-  wire [2:0] pointer_next;
   wire       word_end;
   wire       tone_end;
   wire       final_chunk;
   wire       credit;
 
-  always @(*) begin
+  // Nb changes only at the start of a sounding, long before the report
+  always @(posedge clk) begin
     case (nb_sel)
-      2'd0:    extra_chunks = 3'd0;
-      2'd1:    extra_chunks = 3'd1;
-      2'd2:    extra_chunks = 3'd2;
-      default: extra_chunks = 3'd4;
+      2'd0:    extra_chunks <= 3'd0;
+      2'd1:    extra_chunks <= 3'd1;
+      2'd2:    extra_chunks <= 3'd2;
+      default: extra_chunks <= 3'd4;
     endcase
   end
 
-  assign word_chunks = word ? extra_chunks : 3'd4;
-  assign remaining = word_chunks - {1'b0, pointer};
-  assign produce = carry | (remaining >= 3'd2);
-  assign pointer_next = {1'b0, pointer} + ((carry || remaining < 3'd2) ? 3'd1 : 3'd2);
-  assign word_end = (pointer_next == word_chunks);
+  assign single = carry | (left == 3'd1);
+  assign produce = carry | (left != 3'd1);
+  assign word_end = (left == 3'd1) | (~carry & (left == 3'd2));
   assign tone_end = word_end & (word | (extra_chunks == 3'd0));
   assign final_chunk = tone_end & (tone == 7'd113);
 
   assign query_tone = tone;
   assign read_address = {tone, word};
-  assign read_enable = go & ~finished & query_done & (~produce | credit);
+  assign read_enable = go & ~finished & tone_ready & (~produce | credit);
+
+  // The completion flag of the current tone is registered. When the tone
+  // advances, the flag of the next tone is taken instead, so the register
+  // is exact apart from one cycle of delay after a flag is set.
+  always @(posedge clk) begin
+    if (!rst_n || !go) begin
+      tone_ready <= 1'b0;
+    end else if (read_grant && tone_end) begin
+      tone_ready <= query_next;
+    end else begin
+      tone_ready <= query_done;
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst_n || !go) begin
       tone <= 7'd0;
       word <= 1'b0;
       pointer <= 2'd0;
+      left <= 3'd4;
       carry <= 1'b0;
       finished <= 1'b0;
     end else if (read_grant) begin
       carry <= ~produce;
       if (!word_end) begin
-        pointer <= pointer_next[1:0];
+        if (single) begin
+          pointer <= pointer + 2'd1;
+          left <= left - 3'd1;
+        end else begin
+          pointer <= pointer + 2'd2;
+          left <= left - 3'd2;
+        end
       end else begin
         pointer <= 2'd0;
         if (tone_end) begin
           word <= 1'b0;
+          left <= 3'd4;
           tone <= tone + 7'd1;
           finished <= final_chunk;
         end else begin
           word <= 1'b1;
+          left <= extra_chunks;
         end
       end
     end

@@ -17,35 +17,48 @@ module bfe_sched #(
   output wire [NUM_TILES*7-1:0] tile_tone
 );
 
-  reg  [NUM_TILES-1:0] idle;
-  reg  [6:0]           next_tone;
-  reg  [NUM_TILES*7-1:0] table_tone;
-  reg  [NUM_TILES-1:0] chosen;
-  wire                 assign_now;
-  integer              i;
-  integer              j;
+  reg  [NUM_TILES-1:0]   idle;
+  reg  [6:0]             next_tone;
+  wire [NUM_TILES-1:0]   lowest;
+  reg  [NUM_TILES-1:0]   chosen;
+  reg                    any_idle;
+  reg                    tone_waiting;
+  wire                   assign_now;
 
+  // ---------------------------------------------------------------------------
   // Lowest-numbered idle tile
-  always @(*) begin
-    chosen = {NUM_TILES{1'b0}};
-    for (i = NUM_TILES - 1; i >= 0; i = i - 1) begin
-      if (idle[i]) begin
-        chosen = {NUM_TILES{1'b0}};
-        chosen[i] = 1'b1;
+  // ---------------------------------------------------------------------------
+  // The choice and both conditions are registered and so one cycle old. A
+  // tile leaves idle only by an assignment, and the loader stays busy for
+  // several cycles after each one, so the registered choice is always idle
+  // when it is used.
+  genvar k;
+  generate
+    for (k = 0; k < NUM_TILES; k = k + 1) begin : g_lowest
+      if (k == 0) begin : g_first
+        assign lowest[k] = idle[k];
+      end else begin : g_other
+        assign lowest[k] = idle[k] & ~(|idle[k-1:0]);
       end
     end
-  end
+  endgenerate
 
-  assign assign_now = (next_tone < tones_stored) & (|idle) & loader_ready & ~load;
+  assign assign_now = tone_waiting & any_idle & loader_ready & ~load;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       idle <= {NUM_TILES{1'b1}};
+      chosen <= {NUM_TILES{1'b0}};
+      any_idle <= 1'b0;
+      tone_waiting <= 1'b0;
       next_tone <= 7'd0;
       load <= 1'b0;
       load_tile <= {NUM_TILES{1'b0}};
       load_tone <= 7'd0;
     end else begin
+      chosen <= lowest;
+      any_idle <= |idle;
+      tone_waiting <= (next_tone < tones_stored);
       load <= assign_now;
       if (start) begin
         next_tone <= 7'd0;
@@ -60,15 +73,21 @@ module bfe_sched #(
     end
   end
 
+  // ---------------------------------------------------------------------------
   // Tone table, read by the drain at grant
-  always @(posedge clk) begin
-    for (j = 0; j < NUM_TILES; j = j + 1) begin
-      if (assign_now && chosen[j]) begin
-        table_tone[j*7 +: 7] <= next_tone;
-      end
-    end
-  end
+  // ---------------------------------------------------------------------------
+  generate
+    for (k = 0; k < NUM_TILES; k = k + 1) begin : g_entry
+      reg [6:0] entry;
 
-  assign tile_tone = table_tone;
+      always @(posedge clk) begin
+        if (assign_now && chosen[k]) begin
+          entry <= next_tone;
+        end
+      end
+
+      assign tile_tone[k*7 +: 7] = entry;
+    end
+  endgenerate
 
 endmodule

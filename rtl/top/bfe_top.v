@@ -68,6 +68,9 @@ module bfe_top #(
   wire                    sv_release;
 
   // H input and store
+  wire [1:0]              beat_nb;
+  wire [2:0]              beat_sweeps;
+  wire [15:0]             beat_threshold;
   wire                    drop;
   wire                    start;
   wire                    complete;
@@ -90,7 +93,7 @@ module bfe_top #(
   wire                    loader_ready;
   wire [NUM_TILES*7-1:0]  tile_tone;
   wire [NUM_TILES-1:0]    ld_valid;
-  wire [127:0]            ld_data;
+  wire [511:0]            ld_data;
 
   // Tiles
   wire [NUM_TILES-1:0]    dr_req;
@@ -120,6 +123,7 @@ module bfe_top #(
   wire [127:0]            v_read_data;
   wire [6:0]              query_tone;
   wire                    query_done;
+  wire                    query_next;
   wire                    sv_read_enable;
   wire [6:0]              sv_read_address;
   wire                    sv_read_grant;
@@ -274,9 +278,9 @@ module bfe_top #(
     .h_error          (h_error),
     .report_done      (report_done),
     .sv_release       (sv_release),
-    .shadow_nb        (shadow_nb),
-    .shadow_sweeps    (shadow_sweeps),
-    .shadow_threshold (shadow_threshold),
+    .shadow_nb        (beat_nb),
+    .shadow_sweeps    (beat_sweeps),
+    .shadow_threshold (beat_threshold),
     .nb_sel           (nb_sel),
     .cfg_sweeps       (cfg_sweeps),
     .cfg_threshold    (cfg_threshold),
@@ -292,26 +296,32 @@ module bfe_top #(
   // H input and store
   // ---------------------------------------------------------------------------
   bfe_h_in u_h_in (
-    .clk           (clk),
-    .port_rst_n    (core_port_rst_n),
-    .rst_n         (core_rst_n),
-    .h_valid       (h_valid),
-    .h_ready       (h_ready),
-    .h_data        (h_data),
-    .h_last        (h_last),
-    .accept_open   (accept_open),
-    .shadow_valid  (shadow_valid),
-    .resync        (resync),
-    .abort         (engine_clear),
-    .drop          (drop),
-    .start         (start),
-    .complete      (complete),
-    .h_error       (h_error),
-    .store_write   (store_write),
-    .store_bank    (store_bank),
-    .store_address (store_address),
-    .store_data    (store_data),
-    .tones_stored  (tones_stored)
+    .clk              (clk),
+    .port_rst_n       (core_port_rst_n),
+    .rst_n            (core_rst_n),
+    .h_valid          (h_valid),
+    .h_ready          (h_ready),
+    .h_data           (h_data),
+    .h_last           (h_last),
+    .accept_open      (accept_open),
+    .shadow_valid     (shadow_valid),
+    .shadow_nb        (shadow_nb),
+    .shadow_sweeps    (shadow_sweeps),
+    .shadow_threshold (shadow_threshold),
+    .resync           (resync),
+    .abort            (engine_clear),
+    .drop             (drop),
+    .start            (start),
+    .complete         (complete),
+    .h_error          (h_error),
+    .beat_nb          (beat_nb),
+    .beat_sweeps      (beat_sweeps),
+    .beat_threshold   (beat_threshold),
+    .store_write      (store_write),
+    .store_bank       (store_bank),
+    .store_address    (store_address),
+    .store_data       (store_data),
+    .tones_stored     (tones_stored)
   );
 
   bfe_h_store u_h_store (
@@ -371,14 +381,18 @@ module bfe_top #(
   // ---------------------------------------------------------------------------
   assign scan_link[3:0] = scan_in[3:0];
 
+  // Tiles are numbered in a snake from the south-west corner of the array,
+  // four to a row, and take the load data copy of their own column
   genvar k;
   generate
     for (k = 0; k < NUM_TILES; k = k + 1) begin : g_tile
+      localparam COLUMN = ((k / 4) % 2 == 1) ? 3 - k % 4 : k % 4;
+
       bfe_tile u_tile (
         .clk           (clk),
         .rst_n         (tile_rst_n[k]),
         .ld_valid      (ld_valid[k]),
-        .ld_data       (ld_data),
+        .ld_data       (ld_data[COLUMN*128 +: 128]),
         .dr_req        (dr_req[k]),
         .dr_grant      (dr_grant[k]),
         .dr_valid      (dr_valid[k]),
@@ -450,7 +464,8 @@ module bfe_top #(
     .read_grant    (v_read_grant),
     .read_data     (v_read_data),
     .query_tone    (query_tone),
-    .query_done    (query_done)
+    .query_done    (query_done),
+    .query_next    (query_next)
   );
 
   bfe_sv_store u_sv_store (
@@ -481,6 +496,7 @@ module bfe_top #(
     .abort         (engine_clear),
     .query_tone    (query_tone),
     .query_done    (query_done),
+    .query_next    (query_next),
     .read_enable   (v_read_enable),
     .read_address  (v_read_address),
     .read_grant    (v_read_grant),

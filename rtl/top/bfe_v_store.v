@@ -16,11 +16,13 @@ module bfe_v_store (
   output wire [127:0] read_data,
   // Completion of a tone
   input  wire [6:0]   query_tone,
-  output wire         query_done
+  output wire         query_done,
+  output wire         query_next
 );
 
   reg  [113:0] tone_done;
   wire [127:0] done_padded;
+  wire [127:0] next_padded;
 
   // The packer writes first and the report read waits
   assign read_grant = read_enable & ~write_enable;
@@ -43,7 +45,10 @@ module bfe_v_store (
     end
   end
 
+  // query_next is the flag of the tone after query_tone
   assign done_padded = {14'd0, tone_done};
+  assign next_padded = {15'd0, tone_done[113:1]};
   assign query_done = done_padded[query_tone];
+  assign query_next = next_padded[query_tone];
 
 endmodule
