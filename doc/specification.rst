@@ -190,12 +190,13 @@ every corner. ce_in is asserted only on an access.
 clk enters at the centre of the south edge. A short early branch feeds the
 port registers, the pass-through stages and the SRAM clock pins, all in the
 south strip, with an insertion delay of about 150 ps at SS. A balanced trunk
-runs up the middle channel and ends in an H to the 16 tile clock pins, which
+runs up the middle channel and ends in an H to the 12 tile clock pins, which
 sit at the centre of each tile's south edge. The array-interface registers of
-the top (broadcast launch, ld_valid, drain capture, tile status) hang on the
-trunk and are balanced against the tiles' internal flops to within 30 ps. The
-step between the two branches falls on the H read into the broadcast register
-and on the drain capture into the quantizer.
+the top (the per-column load copies, ld_valid, the drain's column-foot
+registers and tile status) hang on the trunk and are balanced against the
+tiles' internal flops to within 30 ps. The step between the two branches falls
+on the broadcast register into the column copies and on the drain's column
+registers into the capture register.
 
 pclk has its own small tree in the south strip centre. Every crossing between
 the clocks uses a two-flop synchronizer or held data qualified by one.
@@ -255,10 +256,11 @@ Top content with 16 tiles                   16 x 6,572 + 1,600 + 4,570 = 111,300
 Top core at 52% and 1.1:1                   about 486 x 442 um
 ==========================================  ==========================================
 
-The tile array is 4 x 4 with channels of 10 um, all tiles R0, inset 16 um
-from the west and east core edges and flush with the north edge. That gives
-a width of 4 x 106 + 3 x 10 + 2 x 16 = 486 um and an array height of
-4 x 62 + 3 x 10 = 278 um, which leaves a south strip of about 160 um for the
+The plan's array was 4 x 4 with channels of 10 um, all tiles R0, inset 16 um
+from the west and east core edges and flush with the north edge. With 12
+tiles (8.1) the array is four tiles wide and three high, and the tile is
+reshaped to about 145 x 107 um so that the array fills the 1.1:1 outline at
+52% with the same insets. The rest of the height is the south strip for the
 SRAMs and the top's logic. The SRAMs sit flush with the south core edge. The
 two H banks face each other in the west half with the H input logic between
 them. The V store and the singular-value store face each other in the east
