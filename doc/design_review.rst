@@ -82,8 +82,8 @@ Bench runs are named by their plusargs in ``designs/bfe_top.json``.
      - A transfer completes on the edge at which the logic behind the port
        takes its reset.
      - minor
-     - Ready registers fall on the first edge after reset assertion and the
-       logic resets one cycle later (see C5).
+     - Ready registers fall on the edge after the synchronized reset asserts
+       and the logic resets one cycle later (see C5).
      - Bench runs ``test=core_reset``, ``test=apb_reset``
    * - R9
      - Sweep limits 5 and 6 exceed the budget even with 16 tiles.
@@ -137,7 +137,8 @@ Bench runs are named by their plusargs in ``designs/bfe_top.json``.
      - Gating h_ready and apb_pready with the asynchronous reset changes them
        inside a neighbour's setup window.
      - serious
-     - Ready outputs are registers that fall on a clock edge, and the logic
+     - Reset assertion passes the two-flop synchronizer as well as release.
+       Ready outputs are registers that fall on the next edge, and the logic
        behind them resets a cycle later.
      - Bench runs ``test=core_reset``, ``test=apb_reset``, output budget in
        signoff's timing
