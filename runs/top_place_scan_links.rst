@@ -44,3 +44,13 @@ Slew violations            110               79                3
 
 The worst slack stays with the drain capture path described in the record
 of the first top placements.
+
+3 Later change
+==============
+
+A later run showed the link between two tiles of a westbound row short by
+10 ps: the tile's ``scan_out`` sat at its east end and the next tile's
+``scan_in`` at its west end, two tile widths away, with half a cycle from the
+latch. The tile's chain ends now sit on either side of its clock pin, so that
+every link is about one tile wide in either direction, and the links meet
+timing.

@@ -2,9 +2,9 @@
 .. top_place_unit_regions.rst : regions for the strip's units, dropped
 .. ===========================================================================
 
-==================================
+===================================
 Regions for the south strip's units
-==================================
+===================================
 
 1 Trial
 =======
