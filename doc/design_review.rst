@@ -47,8 +47,8 @@ Bench runs are named by their plusargs in ``designs/bfe_top.json``.
      - serious
      - clk, scan_en, test_mode and the chain ends are not registered at the
        tile pins.
-     - Scan shift simulation through every chain with a 0011 flush
-       (``scripts/scan_shift``), open until scan is stitched
+     - Scan shift simulation through every chain with a 0011 flush, not
+       yet written (open)
    * - R4
      - A configuration written during a sounding changes the report format
        midway, and presetn alone leaves the core with values the registers

@@ -9,31 +9,36 @@ values over APB. A 289-bit soft-bit bus passes through in two register stages.
 The block is built in ASAP7 at 1.0 GHz, with OpenROAD-flow-scripts for
 synthesis and the project's own Tcl stages after it.
 
-![Placed top level (first floorplan, 16 tiles)](runs/bfe_top_place.png)
+![Placed top level: 12 tiles above the SRAM strip](runs/bfe_top_place.png)
 
 The design is **not signed off**. It is at the trial-netlist stage: both levels
-are placed at full size, the tile meets timing at placement, and the top does
-not yet (see below). Clock trees, routing, GDS and a whole `signoff` run are
-still to come.
+are placed at full size and meet timing at placement with ideal clocks. Clock
+trees, routing, GDS, hand-off views and a whole `signoff` run are still to
+come.
 
 ## Targets and results
 
-Figures come from commit `befa063` unless the row says otherwise. Runs are
-recorded in `runs/README.rst`.
+Figures come from commit `a05a202` (RTL, bench) and the runs T8 and P12
+recorded in `runs/README.rst` (placement). Placement figures use ideal clocks
+and wire estimates, and the top's rest on the tile's estimated views and the
+SRAMs' typical-only views, so they are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Report time, sweep limit 4 | at most 14,000 cycles | 8,031 cycles (12 tiles) | bench `test=workload`, FIGURE report_cycles |
-| Cycles per tone per tile | about 1,300 | 835 (busy), 804 (load to drain request) | bench FIGURE tone_cycles, `doc/tile.rst` |
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps | tile +1.2 ps WNS placed; top -682 ps placed | runs T6, P8 (ideal clocks, no routing) |
+| Report time, sweep limit 4 | at most 14,000 cycles | 8,094 cycles (12 tiles) | bench `test=workload`, FIGURE report_cycles |
+| Cycles per tone per tile | about 1,300 | 839 (busy), 804 (load to drain request) | bench FIGURE tone_cycles, `doc/tile.rst` |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps | tile +1.2 ps, top 0.0 ps worst setup slack placed | runs T8, P12 |
+| Hold | at SS and FF | not repaired yet (tile -11 ps, top -203 ps before the tree) | runs T8, P12 |
 | Tile count | 12 to 16 | 12 | `doc/specification.rst` 8.1 |
-| Placed cells | about 396,000 | about 71,500 a tile, about 870,000 in total (estimate) | run T6, top runs |
-| Tile utilization | 50% at start | 52.4% placed | run T6 |
-| Top utilization | 52% at start | 52.6% placed (16-tile floorplan) | run P8 |
-| SLVT share | at most 25% | tile 0.9%, top 7% | runs T3, P5 |
-| Bench on RTL | every run passes | 12 of 12 | `signoff run signoff/bfe_top.toml --only bench` |
-| Mutants | 85% and 70% | top 96.7% and 80%, tile 90% and 95% | `signoff run ... --only mutants` |
-| Model accuracy | | singular values within 22.5 LSB, V columns within 5.4e-4 | `python3 model/bfe_model.py --check` |
+| Placed cells | about 396,000 | 71,528 a tile, 874,578 in total | runs T8, P12 |
+| Tile utilization | 50% at start | 52.5% placed | run T8 |
+| Top utilization | 52% at start | 52.6% placed | run P12 |
+| Channels between tiles | at most 12 um | 10.4 um widest | `make check-floorplan-top` |
+| SLVT share | at most 25% | tile 0.7%, top 0% | runs T8, P12 |
+| Register file | share and slack reported | 30.4% of tile cell area, read +167 ps, write +7 ps | run T8 |
+| Bench on RTL | every run passes | 12 of 12 | `signoff run ... --only bench` |
+| Mutants | 85% and 70% | top 96.7% and 80%, tile 90% and 95% | `signoff run ... --only mutants` at `befa063` |
+| Early sign-off | sdc, constrained, exceptions | pass at both levels | `make early` |
 | Static IR drop | 1% tile, 2% top | not measured | |
 | DRC, LVS, antennas | clean | not run | |
 
@@ -45,17 +50,20 @@ Closed:
 - RTL of every unit at both levels (`rtl/`), 12 bench runs passing on RTL,
   mutants above both bars at both levels.
 - Constraints by mode and level (`constraints/`), synthesis and placement at
-  full size with scan chains stitched (`flow/`).
+  full size with scan chains stitched (`flow/`), floorplan check and early
+  sign-off in CI.
 
 Open:
-- Top-level timing at placement: -682 ps on paths that the RTL's structure
-  sets (drain collection, H input, quantizer). The RTL is being restructured.
-- The top floorplan still holds 16 tiles; it is redrawn for 12.
-- Clock trees, routing, GDS, hand-off views and the whole `signoff` run at both
-  levels. Coverage is not yet in CI.
+- Clock trees, hold repair, routing, GDS, hand-off views (LEF, Liberty,
+  netlist, SPEF) and the whole `signoff` run at both levels.
+- With a stock clock tree the tile's shortest period is 1,223 ps; the clock
+  stage must find the cause (the register file's 32 clock gates are suspected).
+- Coverage is not yet in CI, and the project's own scripts for scan shift,
+  four-state reset, flat timing and clock slew are not yet written.
 - The tile is about three times the planned 24,000 cells (see
-  `doc/specification.rst` 8.1); the locked size limit of the tile (1.5 x 48,000
-  synthesized cells) is near.
+  `doc/specification.rst` 8.1). Its synthesized netlist (71,298 cells) is just
+  under the size bar of 1.5 x 48,000.
+- CI takes about an hour, over the 20-minute aim, mostly in mutant testing.
 
 ## Tools
 
