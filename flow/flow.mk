@@ -10,6 +10,9 @@ FLOW_THREADS  ?= 8
 FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 export FLOW_THREADS FLOW_DONT_USE
 
+# Pictures are drawn without a display
+export QT_QPA_PLATFORM ?= offscreen
+
 STAGE    = flow/scripts/stage.sh
 OPENROAD = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 VERSIONS = $(shell yosys -V 2>/dev/null | head -1) $(shell openroad -version 2>/dev/null | head -1)
