@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 THREADS ?= 8
 
-.PHONY: all cases check-model test bench-top bench-tile mutants early ci signoff handoff clean
+.PHONY: all cases check-model xcheck test bench-top bench-tile mutants early ci signoff handoff clean
 
 all: test
 
@@ -25,7 +25,7 @@ check-model:
 # -----------------------------------------------------------------------------
 
 bench-top:
-	signoff run signoff/bfe_top.toml --only lock,design,bench --out build/signoff/bench_top
+	signoff run signoff/bfe_top.toml --only lock,design,bench,coverage --out build/signoff/bench_top
 
 bench-tile:
 	signoff run signoff/bfe_tile.toml --only lock,design,bench --out build/signoff/bench_tile
@@ -34,7 +34,10 @@ mutants:
 	signoff run signoff/bfe_top.toml --only mutants -j $(THREADS) --out build/signoff/mutants_top
 	signoff run signoff/bfe_tile.toml --only mutants -j $(THREADS) --out build/signoff/mutants_tile
 
-test: check-model bench-top bench-tile
+xcheck:
+	./scripts/xcheck.sh
+
+test: check-model xcheck bench-top bench-tile
 
 # -----------------------------------------------------------------------------
 # Implementation

@@ -269,12 +269,14 @@ Figure               Definition
 4 Run time
 ==========
 
-All runs together must simulate in under 40 s on the full 16-tile design,
+All runs together must simulate in under 40 s on the full design,
 because gate-level and mutant checks repeat them many times. The table gives
 each run's simulated time and its Verilator wall time as measured by
 ``signoff run signoff/bfe_top.toml --only design,bench``. The number after a
 run's name is its seed. Wall times vary with the load on the machine, and two
-measurements gave totals of 13.5 s and 16.0 s.
+measurements gave totals of 13.5 s and 16.0 s with 16 tiles. With 12 tiles
+and the restructured top (commit a05a202) signoff reports 29 s for the bench
+check, build included.
 
 ==========================  ==============  ==============
 Run                         Simulated (us)  Wall time (s)
@@ -294,7 +296,31 @@ Run                         Simulated (us)  Wall time (s)
 Total                       329             16.0
 ==========================  ==============  ==============
 
-5 Known gaps
+5 Coverage and mutants
+======================
+
+On the RTL of commit a05a202 the runs reach 100% of the lines and 99.5% of the
+branches (``signoff run signoff/bfe_top.toml --only coverage``). Mutant
+testing at commit befa063 caught 96.7% of the drawn mutants and 80% of the
+control mutants at the top, and 90% and 95% at the tile. The survivors change
+no output in any run (for example the sweep counter's increment in one tile,
+whose effect another mutant of the same counter shows). ``make mutants`` runs
+both levels.
+
+6 Four-state reset check
+========================
+
+``scripts/xcheck.sh`` simulates the top in Icarus with every register unknown
+at the start. Both resets are held for their minimum lengths (rst_n 8 clk
+cycles, presetn 4 pclk cycles), and from then on h_ready, rpt_valid, rpt_last,
+apb_pready, apb_pslverr and irq must never be unknown, through 300 idle
+cycles, four offered H beats and an APB read. The SRAMs use write-replacing
+models and the clock gate a behavioural latch model (``tests/xcheck/``). The
+check passes. On a copy of the RTL whose report logic no longer resets
+rpt_valid it failed with exit status 1 (``clk cycle 11: unknown output``),
+as it must.
+
+7 Known gaps
 ============
 
 The testbench cannot see inside the block, so the items below are checked
