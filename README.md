@@ -37,7 +37,9 @@ SRAMs' typical-only views, so they are estimates.
 | SLVT share | at most 25% | tile 0.7%, top 0% | runs T8, P12 |
 | Register file | share and slack reported | 30.4% of tile cell area, read +167 ps, write +7 ps | run T8 |
 | Bench on RTL | every run passes | 12 of 12 | `signoff run ... --only bench` |
-| Mutants | 85% and 70% | top 96.7% and 80%, tile 90% and 95% | `signoff run ... --only mutants` at `befa063` |
+| Coverage | 90% lines and branches | 100% and 99.5% | `signoff run ... --only coverage` |
+| Four-state reset | no unknown control output | pass | `scripts/xcheck.sh` |
+| Mutants | 85% and 70% | top 96.7% and 85%, tile 90% and 95% | `signoff run ... --only mutants` at `a05a202` |
 | Early sign-off | sdc, constrained, exceptions | pass at both levels | `make early` |
 | Static IR drop | 1% tile, 2% top | not measured | |
 | DRC, LVS, antennas | clean | not run | |
@@ -48,7 +50,8 @@ Closed:
 - Specification, interface datasheet and review table (`doc/`).
 - Bit-accurate reference model and its generated cases (`model/`, `tests/cases/`).
 - RTL of every unit at both levels (`rtl/`), 12 bench runs passing on RTL,
-  mutants above both bars at both levels.
+  mutants above both bars at both levels, full line and branch coverage, and a
+  four-state reset check.
 - Constraints by mode and level (`constraints/`), synthesis and placement at
   full size with scan chains stitched (`flow/`), floorplan check and early
   sign-off in CI.
@@ -58,8 +61,8 @@ Open:
   netlist, SPEF) and the whole `signoff` run at both levels.
 - With a stock clock tree the tile's shortest period is 1,223 ps; the clock
   stage must find the cause (the register file's 32 clock gates are suspected).
-- Coverage is not yet in CI, and the project's own scripts for scan shift,
-  four-state reset, flat timing and clock slew are not yet written.
+- The project's own scripts for scan shift, flat timing and clock slew are
+  not yet written. Gate-level simulation has not been run.
 - The tile is about three times the planned 24,000 cells (see
   `doc/specification.rst` 8.1). Its synthesized netlist (71,298 cells) is just
   under the size bar of 1.5 x 48,000.
@@ -75,7 +78,7 @@ platform, Yosys, Verilator 5, Icarus Verilog and Python 3 with NumPy.
 
 | Command | What it does |
 |---|---|
-| `make test` | model self-check, then `signoff run --only lock,design,bench` at both levels |
+| `make test` | model self-check, four-state reset check, then `signoff run --only lock,design,bench` at both levels (with coverage at the top) |
 | `make mutants` | mutant testing at both levels |
 | `make tile-place`, `make top-place` | synthesis, floorplan, power grid, scan and placement of one level |
 | `make check-floorplan` | floorplan and scan rules on the placed tile |
