@@ -66,7 +66,8 @@ Open:
 - The tile is about three times the planned 24,000 cells (see
   `doc/specification.rst` 8.1). Its synthesized netlist (71,298 cells) is just
   under the size bar of 1.5 x 48,000.
-- CI takes about an hour, over the 20-minute aim, mostly in mutant testing.
+- CI took 35 minutes in a fresh clone with 4 threads (over the 20-minute
+  aim), 20 of them in mutant testing.
 
 ## Tools
 
