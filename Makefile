@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 THREADS ?= 8
 
-.PHONY: all cases check-model xcheck test bench-top bench-tile mutants early ci signoff handoff clean
+.PHONY: all cases check-model xcheck scan-shift test bench-top bench-tile mutants early ci signoff handoff clean
 
 all: test
 
@@ -49,13 +49,16 @@ early: tile-abstract top-synth
 	signoff run signoff/bfe_tile.toml --early build/bfe_tile/4_place.odb --out build/signoff/early_tile
 	signoff run signoff/bfe_top.toml --early build/bfe_top/1_synth.v --out build/signoff/early_top
 
-ci: test mutants early check-floorplan
+scan-shift: tile-place
+	./scripts/scan_shift.sh
+
+ci: test mutants early check-floorplan scan-shift
 
 # -----------------------------------------------------------------------------
 # Sign-off and hand-off
 # -----------------------------------------------------------------------------
 
-signoff:
+signoff: scan-shift xcheck
 	signoff run signoff/bfe_tile.toml --out build/signoff/bfe_tile
 	signoff run signoff/bfe_top.toml --out build/signoff/bfe_top
 

@@ -47,8 +47,9 @@ Bench runs are named by their plusargs in ``designs/bfe_top.json``.
      - serious
      - clk, scan_en, test_mode and the chain ends are not registered at the
        tile pins.
-     - Scan shift simulation through every chain with a 0011 flush, not
-       yet written (open)
+     - ``scripts/scan_shift.sh``: trace of every tile chain and its scan
+       enable cone, and a 0011 flush through all four chains
+       (``runs/scan_shift_tile.rst``); the top's chains are not simulated
    * - R4
      - A configuration written during a sounding changes the report format
        midway, and presetn alone leaves the core with values the registers

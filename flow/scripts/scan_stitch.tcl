@@ -126,31 +126,52 @@ proc port_net {name} {
 
 # Give an output port a net of its own, and remove a tie cell left without
 # loads. The RTL ties unstitched scan outputs low.
+# Remove a net that drives nothing, with the tie, buffer and inverter cells
+# that fed only it, back to the first net that still has a load. Synthesis
+# buffers a tied-off scan output, and a buffer left on the port's old net
+# would be merged with the chain end when the netlist is written by name.
+proc remove_dead_net {net} {
+    if {[llength [$net getBTerms]]} {
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            return
+        }
+        lappend drivers [$iterm getInst]
+    }
+    set inputs {}
+    foreach inst $drivers {
+        if {![regexp {^(TIE|BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            return
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+    }
+    foreach inst $drivers {
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        if {![llength [$input getITerms]] && ![llength [$input getBTerms]]} {
+            odb::dbNet_destroy $input
+        } else {
+            remove_dead_net $input
+        }
+    }
+}
+
 proc free_output {name net_name} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
     set old [$bterm getNet]
     if {$old ne "NULL"} {
         $bterm disconnect
-        set loads 0
-        set drivers {}
-        foreach iterm [$old getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lappend drivers [$iterm getInst]
-            } else {
-                incr loads
-            }
-        }
-        if {!$loads && ![llength [$old getBTerms]]} {
-            foreach inst $drivers {
-                if {[string match TIE* [[$inst getMaster] getName]]} {
-                    odb::dbInst_destroy $inst
-                }
-            }
-            if {![llength [$old getITerms]]} {
-                odb::dbNet_destroy $old
-            }
-        }
+        remove_dead_net $old
     }
     set net [odb::dbNet_create $block $net_name]
     $bterm connect $net
