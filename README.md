@@ -39,6 +39,7 @@ SRAMs' typical-only views, so they are estimates.
 | Bench on RTL | every run passes | 12 of 12 | `signoff run ... --only bench` |
 | Coverage | 90% lines and branches | 100% and 99.5% | `signoff run ... --only coverage` |
 | Four-state reset | no unknown control output | pass | `scripts/xcheck.sh` |
+| Scan shift | every chain flushes | tile: 4 chains of 874-875 flops pass; top not simulated | `scripts/scan_shift.sh` |
 | Mutants | 85% and 70% | top 96.7% and 85%, tile 90% and 95% | `signoff run ... --only mutants` at `a05a202` |
 | Early sign-off | sdc, constrained, exceptions | pass at both levels | `make early` |
 | Static IR drop | 1% tile, 2% top | not measured | |
@@ -61,8 +62,9 @@ Open:
   netlist, SPEF) and the whole `signoff` run at both levels.
 - With a stock clock tree the tile's shortest period is 1,223 ps; the clock
   stage must find the cause (the register file's 32 clock gates are suspected).
-- The project's own scripts for scan shift, flat timing and clock slew are
-  not yet written. Gate-level simulation has not been run.
+- The project's own scripts for flat timing and clock slew are not yet
+  written, and the top's chains are not simulated. Gate-level simulation has
+  not been run.
 - The tile is about three times the planned 24,000 cells (see
   `doc/specification.rst` 8.1). Its synthesized netlist (71,298 cells) is just
   under the size bar of 1.5 x 48,000.
