@@ -106,7 +106,9 @@ for {set index 0} {$index < [llength $tiles]} {incr index} {
 # ----------------------------------------------------------------------------
 # The H banks face each other in the west half with the H input between them,
 # the V and singular-value stores in the east half with the report logic.
-# All sit on the south core edge.
+# Each pair is centred at its own fraction of the core width, nearer the
+# scheduler and the array interface in the middle than the strip's ends. All
+# sit on the south core edge.
 proc place_sram {inst x orient} {
     global core_y0 x_grid
     place_macro -macro_name [$inst getName] -location [list [snap $x $x_grid] $core_y0] -orientation $orient
@@ -118,10 +120,12 @@ set vram  [dict get $sram_insts v_store]
 set svram [dict get $sram_insts sv_store]
 set sram_width [microns [[$bank0 getMaster] getWidth]]
 
-set bank0_x [expr {$core_x0 + $sram_edge_margin}]
+lassign $sram_pair_centres h_centre report_centre
+set pair_width [expr {2 * $sram_width + $sram_gap}]
+set bank0_x [expr {$core_x0 + $h_centre * $core_width - $pair_width / 2}]
 set bank1_x [expr {$bank0_x + $sram_width + $sram_gap}]
-set sv_x    [expr {$core_x1 - $sram_edge_margin - [microns [[$svram getMaster] getWidth]]}]
-set v_x     [expr {$sv_x - $sram_gap - $sram_width}]
+set v_x     [expr {$core_x0 + $report_centre * $core_width - $pair_width / 2}]
+set sv_x    [expr {$v_x + $sram_width + $sram_gap}]
 
 foreach {key x} [list h_bank0 $bank0_x h_bank1 $bank1_x v_store $v_x sv_store $sv_x] {
     set orient [lindex $srams [expr {[lsearch -exact $srams $key] + 3}]]
