@@ -64,3 +64,5 @@ signoff: scan-shift xcheck
 
 clean:
 	rm -rf build/bfe_tile build/bfe_top build/signoff
+
+include flow/route.mk

@@ -14,10 +14,15 @@ floorplan, power grid, scan insertion and placement (``make tile-place``,
 ``make top-place``). Timing is at SS (WC Liberty, 0.63 V, 100 C) with 5%
 on-chip variation, 30 ps setup uncertainty and ideal clocks, on placement
 estimates of the wires. Hold is shown before any hold repair, which comes
-after the clock tree. No run has been routed, so global-route overflow and
-DRC count are not yet available (n/r). The top's runs use a placed estimate
-of the tile's views, so every top figure is an estimate, and so is every
-figure that rests on the SRAMs' typical-only views.
+after the clock tree. The tile's runs from T9 on go further, through the
+clock tree (``make tile-cts``) and global route (``make tile-grt``). Their
+timing is taken with propagated clocks at SS and FF in one session, and
+their Hold column gives the worse of the two corners after hold repair.
+Overflow is given for runs that reached global route. No run has been
+detail-routed, so the DRC count is not yet available (n/r). The top's runs
+use a placed estimate of the tile's views, so every top figure is an
+estimate, and so is every figure that rests on the SRAMs' typical-only
+views.
 
 The table lists every run that decided something. Cell area is that of the
 standard cells.
@@ -33,6 +38,12 @@ T5     tile    placed                73,435  52.4%  +1.6         0             -
 T6     tile    placed                71,504  52.4%  +1.2         0             -12.7      n/r   n/r  8,086      --
 T7     tile    placed                71,565  52.4%  -2.3         -0.002        -9.8       n/r   n/r  8,089      top_place_twelve_tiles.rst
 T8     tile    placed                71,528  52.5%  +1.2         0             -11.4      n/r   n/r  8,085      top_place_twelve_tiles.rst
+T9     tile    clock tree (failed)   --      --     --           --            --         n/r   n/r  --         tile_cts_clock_gates.rst
+T10    tile    clock tree            73,626  53.8%  +1.0         0             +9.2       n/r   n/r  8,286      tile_cts_clock_gates.rst
+T11    tile    global route (stop)   73,626  53.8%  --           --            --         n/a   n/r  8,286      tile_grt_first.rst
+T12    tile    global route          73,626  53.8%  -118.6       -15.051       -37.9      0     n/r  8,286      tile_grt_first.rst
+T13    tile    global route          74,330  54.2%  -2.5         -0.019        +10.0      0     n/r  8,350      tile_grt_first.rst
+T14    tile    global route          74,367  54.3%  -2.5         -0.016        +10.0      0     n/r  8,355      tile_grt_first.rst
 P1     top     netlist (unreadable)  --      --     --           --            --         n/r   n/r  --         top_synth_blackbox.rst
 P2     top     scan stitch (failed)  --      --     --           --            --         n/r   n/r  --         top_place_chains.rst
 P3     top     placed                13,777  52.4%  -1,735.6     -2,495.0      -962.0     n/r   n/r  3,748      top_place_tile_view.rst
@@ -57,8 +68,8 @@ check_floorplan_bad_input.rst.
 ===============
 
 Both levels meet the placement goal (worst setup slack no worse than
--50 ps at SS). The current runs are T8 and P12, made with 12 tiles at commit
-a05a202 and later.
+-50 ps at SS). The current placed runs are T8 and P12, made with 12 tiles at
+commit a05a202 and later, and the tile's current routed run is T14.
 
 The tile (T8) has 71,528 placed cells (8,085 um2 of cell area) in a core of
 15,395 um2 at 1.36:1, and 52.5% utilization once placed, with 0.7% of its
@@ -72,18 +83,29 @@ own. Its core is 379,698 um2 at 52.6% with the tiles and SRAMs counted. It
 meets timing with no cell in SLVT. Placement takes about 4 minutes on 8
 threads.
 
+The tile's clock tree (T10) meets setup and hold at SS and FF on placement
+estimates, with 73,626 cells (8,286 um2, 53.8%) and a register insertion
+delay of 234 to 306 ps at SS. The tree stage takes about 140 s on 8 threads.
+At global route (T14) the tile routes without overflow. After repair on the
+routed parasitics its worst setup slack is -2.5 ps at SS, hold is met by
+10 ps or more at both corners and no pin is over the slew limit, with
+74,367 cells (8,355 um2, 54.3%). The routing stage takes about 9 minutes.
+The records are tile_cts_clock_gates.rst and tile_grt_first.rst.
+
 The pictures ``bfe_tile_place.png`` and ``bfe_top_place.png`` show the two
 placed levels.
 
 3 Not checked
 =============
 
-Neither level has a clock tree, so clock skew, insertion delay and hold are
-not judged. The tile's views are written from a stock tree built in the view
-session only. With that tree the tile's shortest period is 1,223 ps, against
-1,000 ps with ideal clocks. The cause of that skew has not been traced; the
-32 clock gates of the register file entries are the first suspect. The top's drain capture
-and tile status registers are timed with the tile's latency as an ideal
-latency, which the clock stage must build. The power grids were built but their drop was not analyzed.
+The top has no clock tree yet, so its skew, insertion delay and hold are
+not judged. The tile's views are still written from the stock tree of the
+view session, with which the tile's shortest period is 1,213 ps on T8's
+placement. The cause is the register file's 32 clock gates, whose enables
+lose the gates' early clock, and it is traced in tile_cts_clock_gates.rst. The tile's own tree still spreads its gated
+branches by about 150 ps at SS once routed, which repair covers, and the
+tile has not been detail-routed. The top's drain capture and tile status
+registers are timed with the tile's latency as an ideal latency, which the
+clock stage must build. The power grids were built but their drop was not analyzed.
 pdngen removed some M5 to M6 vias of the top's grid next to the tile array
 (PDN-0195), which the grid check after placement has not yet looked at.

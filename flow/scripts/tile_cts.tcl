@@ -1,0 +1,122 @@
+# ============================================================================
+# tile_cts.tcl : clock tree and post-tree repair of bfe_tile
+# ============================================================================
+
+source flow/scripts/setup.tcl
+source flow/scripts/corners.tcl
+set corners {SS FF}
+read_db $build/4_place.odb
+read_corners $corners
+set_repair_cells
+set_parasitics
+read_sdc constraints/$level.flow.sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The platform estimates clock wires at 51 ohm/um, two and a half times what
+# M4 and M5 have, so a stock tree is built deeper than the routed wires need.
+set_wire_rc -clock -layer M5
+
+# The root nets get no non-default rule, on which repair after the tree can
+# stop (ODB-0445). Dummy loads are left out because the tree builder takes their cell from the
+# FF libraries, which have no physical master in a two-corner session
+# (CTS-0118).
+set clock_buffer        BUFx12_ASAP7_75t_L
+set clock_cluster_size  30
+set clock_cluster_reach 60.0      ;# microns
+
+# The tree builder moves each clock gate to the middle of its flops, up to
+# 40 um from the decoder that drives its enable, and the enable then misses
+# setup by a further 45 ps. The gates are held where placement put them.
+set clock_gates [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+foreach inst $clock_gates {
+    $inst setPlacementStatus FIRM
+}
+clock_tree_synthesis \
+    -root_buf $clock_buffer \
+    -buf_list [list $clock_buffer] \
+    -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_reach \
+    -apply_ndr none \
+    -dont_use_dummy_load
+foreach inst $clock_gates {
+    $inst setPlacementStatus PLACED
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Gated branch delay
+# ----------------------------------------------------------------------------
+# The tree builder balances the 32 gated branches of the register file
+# against the free branch by its own estimate only. Buffers at the root of
+# the gated branch move the gates and their flops later until the two
+# branches' median arrivals at SS differ by less than half a buffer.
+proc median_arrival {pins} {
+    set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+set gated_pins {}
+set free_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match {u_regfile/g_entry*} [get_full_name $pin]]} {
+        lappend gated_pins $pin
+    } else {
+        lappend free_pins $pin
+    }
+}
+
+set clock_port_net [get_nets clk]
+set gate_step 30.0
+for {set step 0} {$step < 6} {incr step} {
+    set lag [expr {[median_arrival $free_pins] - [median_arrival $gated_pins]}]
+    puts [format "gated branch %.1f ps ahead of the free branch" $lag]
+    if {$lag < $gate_step / 2} break
+    set branch {}
+    foreach pin [get_pins -of_objects $clock_port_net -filter "direction == input"] {
+        if {![string match clkbuf_regs_* [get_full_name [get_cells -of_objects $pin]]]} {
+            lappend branch [get_full_name $pin]
+        }
+    }
+    insert_buffer -buffer_cell $clock_buffer -load_pins $branch \
+        -buffer_name clock_gate_delay_$step -net_name clock_gate_branch_$step
+    estimate_parasitics -placement
+    set gate_step [expr {$lag - ([median_arrival $free_pins] - [median_arrival $gated_pins])}]
+}
+detailed_placement -max_displacement $max_displacement
+
+# ----------------------------------------------------------------------------
+# Port budgets on the built tree
+# ----------------------------------------------------------------------------
+# Reading the SDC again with the tree marked as built refers the port delays
+# to the mean register arrival.
+set ::clock_tree_built 1
+read_sdc constraints/$level.flow.sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Timing repair at SS and FF
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_utilization [expr {100 * $utilization_max}]
+
+# Hold buffers stay LVT, so that SLVT is spent on setup only. The margin
+# covers the tile's hold inside the top, which reads a few ps worse.
+set slvt [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $slvt
+repair_timing -hold -hold_margin 10.0 -max_utilization [expr {100 * $utilization_max}]
+unset_dont_use $slvt
+
+detailed_placement -max_displacement $max_displacement
+optimize_mirroring
+check_placement
+
+write_stage 5_cts
+estimate_parasitics -placement
+report_stage 5_cts $corners
