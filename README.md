@@ -12,9 +12,9 @@ synthesis and the project's own Tcl stages after it.
 ![Placed top level: 12 tiles above the SRAM strip](runs/bfe_top_place.png)
 
 The design is **not signed off**. It is at the trial-netlist stage: both levels
-are placed at full size and meet timing at placement with ideal clocks. Clock
-trees, routing, GDS, hand-off views and a whole `signoff` run are still to
-come.
+are placed at full size and meet timing at placement with ideal clocks, and
+the tile has a clock tree and a global route. The top's clock tree, detailed
+routing, GDS, hand-off views and a whole `signoff` run are still to come.
 
 ## Targets and results
 
@@ -28,7 +28,8 @@ SRAMs' typical-only views, so they are estimates.
 | Report time, sweep limit 4 | at most 14,000 cycles | 8,094 cycles (12 tiles) | bench `test=workload`, FIGURE report_cycles |
 | Cycles per tone per tile | about 1,300 | 839 (busy), 804 (load to drain request) | bench FIGURE tone_cycles, `doc/tile.rst` |
 | Clock | 1.0 GHz at SS, 5% OCV, 30 ps | tile +1.2 ps, top 0.0 ps worst setup slack placed | runs T8, P12 |
-| Hold | at SS and FF | not repaired yet (tile -11 ps, top -203 ps before the tree) | runs T8, P12 |
+| Tile after clock tree and global route | setup and hold met | setup -2.5 ps at SS, hold +15.1 ps (SS) and +10.0 ps (FF), 0 overflow | run T14 |
+| Top hold | at SS and FF | not repaired yet (-203 ps before the tree) | run P12 |
 | Tile count | 12 to 16 | 12 | `doc/specification.rst` 8.1 |
 | Placed cells | about 396,000 | 71,528 a tile, 874,578 in total | runs T8, P12 |
 | Tile utilization | 50% at start | 52.5% placed | run T8 |
@@ -58,10 +59,11 @@ Closed:
   sign-off in CI.
 
 Open:
-- Clock trees, hold repair, routing, GDS, hand-off views (LEF, Liberty,
-  netlist, SPEF) and the whole `signoff` run at both levels.
-- With a stock clock tree the tile's shortest period is 1,223 ps; the clock
-  stage must find the cause (the register file's 32 clock gates are suspected).
+- The top's clock tree, detailed routing at both levels, GDS, hand-off views
+  (LEF, Liberty, netlist, SPEF) and the whole `signoff` run at both levels.
+- The tile misses setup by 2.5 ps at global route, on a register-file write
+  whose gated clock branch spreads by about 150 ps once routed. The tile's
+  views for the top still come from a stock tree.
 - The project's own scripts for flat timing and clock slew are not yet
   written, and the top's chains are not simulated. Gate-level simulation has
   not been run.
@@ -84,6 +86,8 @@ platform, Yosys, Verilator 5, Icarus Verilog and Python 3 with NumPy.
 | `make test` | model self-check, four-state reset check, then `signoff run --only lock,design,bench` at both levels (with coverage at the top) |
 | `make mutants` | mutant testing at both levels |
 | `make tile-place`, `make top-place` | synthesis, floorplan, power grid, scan and placement of one level |
+| `make tile-cts`, `make tile-grt` | the tile's clock tree and global route |
+| `make scan-shift`, `make xcheck` | scan flush through the tile's chains, four-state reset check |
 | `make check-floorplan` | floorplan and scan rules on the placed tile |
 | `make early` | `signoff run --early` on the placed tile and the synthesized top |
 | `make ci` | everything above; this is what `.ci/run` calls |
