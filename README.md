@@ -31,7 +31,7 @@ SRAMs' typical-only views, so they are estimates.
 | Tile after clock tree and global route | setup and hold met | setup -2.5 ps at SS, hold +15.1 ps (SS) and +10.0 ps (FF), 0 overflow | run T14 |
 | Top hold | at SS and FF | not repaired yet (-203 ps before the tree) | run P12 |
 | Tile count | 12 to 16 | 12 | `doc/specification.rst` 8.1 |
-| Placed cells | about 396,000 | 71,528 a tile, 874,578 in total | runs T8, P12 |
+| Placed cells | about 396,000 | 71,523 a tile, 874,516 in total | runs T8, P12 with the stitch fix |
 | Tile utilization | 50% at start | 52.5% placed | run T8 |
 | Top utilization | 52% at start | 52.6% placed | run P12 |
 | Channels between tiles | at most 12 um | 10.4 um widest | `make check-floorplan-top` |
