@@ -47,7 +47,7 @@ include flow/flow.mk
 
 early: tile-abstract top-synth
 	signoff run signoff/bfe_tile.toml --early build/bfe_tile/4_place.odb --out build/signoff/early_tile
-	signoff run signoff/bfe_top.toml --early build/bfe_top/1_synth.v --out build/signoff/early_top
+	signoff run signoff/bfe_top.toml --early build/bfe_top/1_synth.v -D tile_views=build/bfe_tile/abstract --out build/signoff/early_top
 
 scan-shift: tile-place
 	./scripts/scan_shift.sh

@@ -292,6 +292,37 @@ With 12 tiles the array is four tiles wide and three high. The outline and
 its channels are derived from the measured areas in the floorplan scripts
 (``flow/scripts/top_floorplan.tcl``) and reported in ``runs/``.
 
+8.2 Outline at RTL freeze
+-------------------------
+
+The outline is derived from the synthesized cell areas of the frozen RTL,
+with the tile at 50% and the top at 52% utilization. The tile's core has an
+aspect of 1.36 so that four tiles side by side and three above each other fill
+a 1.1:1 top core. Sizes are snapped to the 0.432 um step that sites and M5
+tracks share and to the 0.27 um row height. The following table gives the
+derivation, from the floorplan logs of both levels.
+
+==========================================  ==========================================
+Item                                        Value
+==========================================  ==========================================
+Tile cells and cell area, synthesized       71,298 cells, 7,703.3 um2
+Tile core at 50% and 1.36:1                 144.720 x 106.380 um
+Tile outline (1.08 um margin)               146.880 x 108.540 um
+SRAM area                                   3 x 1,404.5 + 361.2 = 4,574.6 um2
+Tile and SRAM blocks                        12 x 15,942.4 + 4,574.6 = 195,882.9 um2
+Top's own cell area, synthesized            1,569.0 um2
+Top core at 52% and 1.1:1                   646.272 x 587.520 um
+Top outline (4.32 um margin)                654.912 x 596.160 um
+Tile channels                               9.936 um (x) and 9.990 um (y)
+Tile array inset, west and east             14.376 um from the core edge
+South strip for SRAMs and top logic         241.900 um high
+==========================================  ==========================================
+
+Scan, the clock trees and timing repair add cells after these figures, so
+the placed utilizations are a few points higher. The pass-through latency is
+two ``clk`` cycles (``doc/interface.rst`` 2.5), and is given to both
+neighbors in the integration notes.
+
 9 Power
 =======
 

@@ -32,7 +32,8 @@ TOP_SDC  = constraints/bfe_top.flow.sdc constraints/bfe_top.common.sdc
 SETUP    = flow/scripts/setup.tcl
 PLACE    = flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/port_regions.tcl flow/scripts/report.tcl
 
-TILE_ABSTRACT = $(TILE)/abstract/bfe_tile.lef $(TILE)/abstract/bfe_tile_ss.lib
+# The top is built on the tile's hand-off views from its routed database.
+TILE_VIEWS = $(TILE)/views/bfe_tile.lef $(TILE)/views/bfe_tile_ss.lib $(TILE)/views/bfe_tile_tt.lib $(TILE)/views/bfe_tile_ff.lib
 
 # ----------------------------------------------------------------------------
 # Tile
@@ -70,8 +71,8 @@ tile-place: tile-scan
 	    $(TILE)/3_scan.odb $(TILE_SDC) $(SETUP) $(PLACE) flow/bfe_tile/settings.tcl flow/scripts/bfe_tile_chains.tcl flow/scripts/bfe_tile_regions.tcl -- \
 	    env FLOW_LEVEL=bfe_tile $(OPENROAD) -log $(TILE)/4_place.log flow/scripts/place.tcl
 
-# A placed estimate of the tile's views, so that the top can start before
-# the tile is routed. Figures that rest on it are estimates.
+# A placed estimate of the tile's views, for the early sign-off of the top's
+# netlist before the tile is routed. Figures that rest on it are estimates.
 tile-abstract: tile-place
 	@mkdir -p $(TILE)/abstract
 	@STAGE_SETTINGS="$(VERSIONS)" \
@@ -95,10 +96,10 @@ top-synth:
 	    $(TOP_RTL) $(TOP_SDC) flow/bfe_top/config.mk flow/bfe_top/canonicalize.tcl flow/scripts/synth.sh -- \
 	    flow/scripts/synth.sh bfe_top RESULTS/1_2_yosys.v
 
-top-floorplan: top-synth tile-abstract
+top-floorplan: top-synth tile-views
 	@STAGE_SETTINGS="$(VERSIONS)" \
 	$(STAGE) $(TOP)/2_floorplan.stamp $(TOP)/2_floorplan.odb \
-	    $(TOP)/1_synth.v $(TILE_ABSTRACT) $(TOP_SDC) $(SETUP) flow/bfe_top/settings.tcl flow/scripts/top_floorplan.tcl -- \
+	    $(TOP)/1_synth.v $(TILE_VIEWS) $(TOP_SDC) $(SETUP) flow/bfe_top/settings.tcl flow/scripts/top_floorplan.tcl -- \
 	    env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/2_floorplan.log flow/scripts/top_floorplan.tcl
 
 top-pdn: top-floorplan
@@ -116,7 +117,7 @@ top-scan: top-pdn
 top-place: top-scan
 	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
 	$(STAGE) $(TOP)/4_place.stamp $(TOP)/4_place.odb \
-	    $(TOP)/3_scan.odb $(TILE_ABSTRACT) $(TOP_SDC) $(SETUP) $(PLACE) flow/bfe_top/settings.tcl flow/scripts/bfe_top_chains.tcl flow/scripts/bfe_top_regions.tcl flow/scripts/bfe_top_latency.tcl -- \
+	    $(TOP)/3_scan.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(PLACE) flow/bfe_top/settings.tcl flow/scripts/bfe_top_chains.tcl flow/scripts/bfe_top_regions.tcl flow/scripts/bfe_top_latency.tcl -- \
 	    env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/4_place.log flow/scripts/place.tcl
 
 # ----------------------------------------------------------------------------

@@ -1,10 +1,11 @@
 # ============================================================================
-# route.mk : clock tree and global route of bfe_tile
+# route.mk : clock tree, routing, final files and views of each level
 # ============================================================================
 
 CORNERS = flow/scripts/corners.tcl
 
-.PHONY: tile-cts tile-grt
+.PHONY: tile-cts tile-grt tile-drt tile-final tile-gds tile-views
+.PHONY: top-cts top-grt top-drt top-final top-gds
 
 tile-cts: tile-place
 	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
@@ -17,3 +18,66 @@ tile-grt: tile-cts
 	$(STAGE) $(TILE)/6_grt.stamp $(TILE)/6_grt.odb \
 	    $(TILE)/5_cts.odb $(TILE_SDC) $(SETUP) $(CORNERS) flow/bfe_tile/settings.tcl flow/scripts/tile_grt.tcl -- \
 	    env FLOW_LEVEL=bfe_tile $(OPENROAD) -log $(TILE)/6_grt.log flow/scripts/tile_grt.tcl
+
+tile-drt: tile-grt
+	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
+	$(STAGE) $(TILE)/7_drt.stamp $(TILE)/7_drt.odb \
+	    $(TILE)/6_grt.odb $(TILE_SDC) $(SETUP) flow/bfe_tile/settings.tcl flow/scripts/drt.tcl -- \
+	    env FLOW_LEVEL=bfe_tile $(OPENROAD) -log $(TILE)/7_drt.log flow/scripts/drt.tcl
+
+tile-final: tile-drt
+	@STAGE_SETTINGS="$(VERSIONS)" \
+	$(STAGE) $(TILE)/8_final.stamp $(TILE)/8_final.spef \
+	    $(TILE)/7_drt.odb $(TILE_SDC) $(SETUP) $(CORNERS) flow/bfe_tile/settings.tcl flow/scripts/final.tcl -- \
+	    env FLOW_LEVEL=bfe_tile $(OPENROAD) -log $(TILE)/8_final.log flow/scripts/final.tcl
+
+tile-gds: tile-final
+	@STAGE_SETTINGS="$(VERSIONS)" \
+	$(STAGE) $(TILE)/8_gds.stamp $(TILE)/8_final.gds \
+	    $(TILE)/8_final.def flow/scripts/gds.sh -- \
+	    flow/scripts/gds.sh bfe_tile
+
+# Hand-off views, each corner in a session of its own
+TILE_VIEWS_DIR = $(TILE)/views
+tile-views: tile-final
+	@STAGE_SETTINGS="$(VERSIONS)" \
+	$(STAGE) $(TILE_VIEWS_DIR)/views.stamp $(TILE_VIEWS_DIR)/bfe_tile_ff.lib \
+	    $(TILE)/8_final.odb $(TILE)/8_final.spef constraints/bfe_tile.views.sdc $(SETUP) flow/scripts/tile_views.tcl -- \
+	    sh -c 'mkdir -p $(TILE_VIEWS_DIR) && for corner in SS TT FF; do \
+	        env FLOW_LEVEL=bfe_tile FLOW_CORNER=$$corner $(OPENROAD) -log $(TILE_VIEWS_DIR)/$$corner.log flow/scripts/tile_views.tcl || exit 1; \
+	    done'
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+TOP_CLOCK = flow/scripts/top_cts.tcl flow/scripts/top_clock.tcl
+
+top-cts: top-place
+	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
+	$(STAGE) $(TOP)/5_cts.stamp $(TOP)/5_cts.odb \
+	    $(TOP)/4_place.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) flow/bfe_top/settings.tcl $(wildcard $(TOP_CLOCK)) -- \
+	    env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/5_cts.log flow/scripts/top_cts.tcl
+
+top-grt: top-cts
+	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
+	$(STAGE) $(TOP)/6_grt.stamp $(TOP)/6_grt.odb \
+	    $(TOP)/5_cts.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) flow/bfe_top/settings.tcl flow/scripts/top_grt.tcl -- \
+	    env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/6_grt.log flow/scripts/top_grt.tcl
+
+top-drt: top-grt
+	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
+	$(STAGE) $(TOP)/7_drt.stamp $(TOP)/7_drt.odb \
+	    $(TOP)/6_grt.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) flow/bfe_top/settings.tcl flow/scripts/drt.tcl -- \
+	    env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/7_drt.log flow/scripts/drt.tcl
+
+top-final: top-drt
+	@STAGE_SETTINGS="$(VERSIONS)" \
+	$(STAGE) $(TOP)/8_final.stamp $(TOP)/8_final.spef \
+	    $(TOP)/7_drt.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) flow/bfe_top/settings.tcl flow/scripts/final.tcl -- \
+	    env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/8_final.log flow/scripts/final.tcl
+
+top-gds: top-final tile-gds
+	@STAGE_SETTINGS="$(VERSIONS)" \
+	$(STAGE) $(TOP)/8_gds.stamp $(TOP)/8_final.gds \
+	    $(TOP)/8_final.def $(TILE)/8_final.gds $(TILE_VIEWS) flow/scripts/gds.sh -- \
+	    flow/scripts/gds.sh bfe_top

@@ -4,6 +4,12 @@
 include = "signoff/bfe_tile.limits.toml"
 design  = "designs/bfe_tile.json"
 
+# Layout from make tile-gds
+[files]
+synth = "build/bfe_tile/1_synth.v"
+odb   = "build/bfe_tile/8_final.odb"
+gds   = "build/bfe_tile/8_final.gds"
+
 [[macro]]
 name  = "fakeram_256x128"
 

@@ -1,8 +1,17 @@
 # =============================================================================
 # bfe_top.toml : sign-off configuration of the top level
 # =============================================================================
-include = "signoff/bfe_top.limits.toml"
+include = ["signoff/bfe_top.limits.toml", "signoff/bfe_top.sources.toml"]
 design  = "designs/bfe_top.json"
+
+[vars]
+tile_views = "build/bfe_tile/views"
+
+# Layout from make top-gds
+[files]
+synth = "build/bfe_top/1_synth.v"
+odb   = "build/bfe_top/8_final.odb"
+gds   = "build/bfe_top/8_final.gds"
 
 [[macro]]
 name  = "fakeram_256x128"
@@ -26,8 +35,11 @@ sdc  = ["constraints/bfe_top.func.sdc"]
 name = "shift"
 sdc  = ["constraints/bfe_top.shift.sdc"]
 
-# Hardened tile, views written by make tile-abstract
+# Hardened tile, views written by make tile-views from its routed database.
+# The early check of the top's netlist reads the placed estimate instead
+# (-D tile_views=build/bfe_tile/abstract).
 [[macro]]
 name = "bfe_tile"
-lef  = "build/bfe_tile/abstract/bfe_tile.lef"
-lib  = { slow = "build/bfe_tile/abstract/bfe_tile_ss.lib", typical = "build/bfe_tile/abstract/bfe_tile_tt.lib", fast = "build/bfe_tile/abstract/bfe_tile_ff.lib" }
+lef  = "$tile_views/bfe_tile.lef"
+gds  = "build/bfe_tile/8_final.gds"
+lib  = { slow = "$tile_views/bfe_tile_ss.lib", typical = "$tile_views/bfe_tile_tt.lib", fast = "$tile_views/bfe_tile_ff.lib" }

@@ -8,7 +8,7 @@
 # registers get the tiles' latency as an ideal latency, so that the
 # comparison is the one the tree will make. This is a wish for the tree
 # builder and never part of the sign-off constraints.
-set view [open build/bfe_tile/abstract/bfe_tile_ss.lib]
+set view [open $tile_views/bfe_tile_ss.lib]
 set text [read $view]
 close $view
 set latencies [regexp -all -inline {clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text]

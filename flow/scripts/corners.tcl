@@ -54,3 +54,15 @@ proc report_stage {name corners} {
         -digits 1 >> $build/$name.paths.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/$name.electrical.rpt
 }
+
+# The top's macros for each corner: the SRAMs have one view for every
+# corner, the tile a view a corner written from its routed database.
+proc read_macro_corners {corners} {
+    global platform tile_views
+    set lib $platform/lib/NLDM
+    foreach corner $corners {
+        read_liberty -corner $corner $lib/fakeram_256x128.lib
+        read_liberty -corner $corner $lib/fakeram7_128x64.lib
+        read_liberty -corner $corner $tile_views/bfe_tile_[string tolower $corner].lib
+    }
+}

@@ -4,7 +4,17 @@
 
 set level    $::env(FLOW_LEVEL)
 set build    build/$level
+if {[info exists ::env(FLOW_BUILD)]} {
+    set build $::env(FLOW_BUILD)
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
+# The tile's hand-off views, as the top reads them. FLOW_TILE_VIEWS names
+# another folder of views while a level is worked on.
+if {[info exists ::env(FLOW_TILE_VIEWS)]} {
+    set tile_views $::env(FLOW_TILE_VIEWS)
+} else {
+    set tile_views build/bfe_tile/views
+}
 source flow/$level/settings.tcl
 source $platform/liberty_suppressions.tcl
 
@@ -12,7 +22,7 @@ source $platform/liberty_suppressions.tcl
 # Physical views
 # ----------------------------------------------------------------------------
 proc read_physical {} {
-    global platform level build
+    global platform level build tile_views
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach vt {L SL R} {
         read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -20,7 +30,7 @@ proc read_physical {} {
     if {$level eq "bfe_top"} {
         read_lef $platform/lef/fakeram_256x128.lef
         read_lef $platform/lef/fakeram7_128x64.lef
-        read_lef build/bfe_tile/abstract/bfe_tile.lef
+        read_lef $tile_views/bfe_tile.lef
     }
 }
 
@@ -28,7 +38,7 @@ proc read_physical {} {
 # Timing views, slow corner unless named
 # ----------------------------------------------------------------------------
 proc read_timing {{corner SS}} {
-    global platform level
+    global platform level tile_views
     set lib $platform/lib/NLDM
     foreach vt {LVT SLVT RVT} {
         read_liberty $lib/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
@@ -40,7 +50,7 @@ proc read_timing {{corner SS}} {
     if {$level eq "bfe_top"} {
         read_liberty $lib/fakeram_256x128.lib
         read_liberty $lib/fakeram7_128x64.lib
-        read_liberty build/bfe_tile/abstract/bfe_tile_[string tolower $corner].lib
+        read_liberty $tile_views/bfe_tile_[string tolower $corner].lib
     }
 }
 

@@ -1,0 +1,51 @@
+# ============================================================================
+# final.tcl : final database, DEF, netlist, SPEF and routed timing
+# ============================================================================
+#
+# Reads 7_drt.odb and writes 8_final.odb, .def, .v (logic cells only) and
+# .spef (OpenRCX with the platform's rules), then reports timing at SS and FF
+# on the extracted parasitics.
+
+source flow/scripts/setup.tcl
+source flow/scripts/corners.tcl
+read_db $build/7_drt.odb
+global_connect
+write_stage 8_final
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+write_def $build/8_final.def
+
+# Taps, fill and decap have no logic and stay out of the netlist.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set type [$master getType]
+        set name [$master getName]
+        if {$type eq "CORE_WELLTAP" || [string match FILLER* $name] || [string match DECAP* $name]} {
+            lappend physical_only $name
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $build/8_final.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/8_final.spef
+
+# ----------------------------------------------------------------------------
+# Routed timing at SS and FF
+# ----------------------------------------------------------------------------
+set corners {SS FF}
+read_corners $corners
+if {$level eq "bfe_top"} {
+    read_macro_corners $corners
+}
+set ::clock_tree_built 1
+read_sdc constraints/$level.flow.sdc
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+    read_spef -corner $corner $build/8_final.spef
+}
+report_stage 8_final $corners
