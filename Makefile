@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 THREADS ?= 8
 
-.PHONY: all cases check-model xcheck scan-shift test bench-top bench-tile mutants early ci signoff handoff clean
+.PHONY: all cases check-model xcheck scan-shift scan-shift-top test bench-top bench-tile mutants early ci signoff handoff clean
 
 all: test
 
@@ -52,17 +52,38 @@ early: tile-abstract top-synth
 scan-shift: tile-place
 	./scripts/scan_shift.sh
 
+# Both levels' chains on the final databases
+scan-shift-top: tile-final top-final
+	SCAN_TILE_ODB=build/bfe_tile/8_final.odb SCAN_TOP_ODB=build/bfe_top/8_final.odb ./scripts/scan_shift_top.sh
+
 ci: test mutants early check-floorplan scan-shift
 
 # -----------------------------------------------------------------------------
 # Sign-off and hand-off
 # -----------------------------------------------------------------------------
 
-signoff: scan-shift xcheck
-	signoff run signoff/bfe_tile.toml --out build/signoff/bfe_tile
-	signoff run signoff/bfe_top.toml --out build/signoff/bfe_top
+# Every level is rebuilt to GDS first. Every check runs even after one has
+# failed, and the target fails if any did.
+signoff: tile-gds tile-views top-gds
+	@status=0; \
+	signoff run signoff/bfe_tile.toml --out build/signoff/bfe_tile || status=1; \
+	signoff run signoff/bfe_top.toml --out build/signoff/bfe_top || status=1; \
+	for target in scan-shift-top xcheck report-layout report-regfile flat-timing; do \
+	    $(MAKE) $$target || { echo "make signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Files for chip integration
+handoff: tile-gds tile-views top-gds
+	mkdir -p build/handoff
+	cp build/bfe_top/8_final.gds build/bfe_top/8_final.v build/bfe_top/8_final.def build/handoff/
+	cp build/bfe_tile/8_final.gds build/handoff/bfe_tile.gds
+	cp build/bfe_tile/8_final.v build/handoff/bfe_tile.v
+	cp build/bfe_tile/8_final.spef build/handoff/bfe_tile.spef
+	cp build/bfe_tile/views/bfe_tile.lef build/bfe_tile/views/bfe_tile_*.lib build/handoff/
 
 clean:
 	rm -rf build/bfe_tile build/bfe_top build/signoff
 
 include flow/route.mk
+-include scripts/reports.mk

@@ -4,8 +4,8 @@
 
 CORNERS = flow/scripts/corners.tcl
 
-.PHONY: tile-cts tile-grt tile-drt tile-final tile-gds tile-views
-.PHONY: top-cts top-grt top-drt top-final top-gds
+.PHONY: tile-cts tile-grt tile-drt tile-eco tile-final tile-gds tile-views
+.PHONY: top-cts top-grt top-drt top-eco top-final top-gds
 
 tile-cts: tile-place
 	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
@@ -25,10 +25,17 @@ tile-drt: tile-grt
 	    $(TILE)/6_grt.odb $(TILE_SDC) $(SETUP) flow/bfe_tile/settings.tcl flow/scripts/drt.tcl -- \
 	    env FLOW_LEVEL=bfe_tile $(OPENROAD) -log $(TILE)/7_drt.log flow/scripts/drt.tcl
 
-tile-final: tile-drt
+tile-eco: tile-drt
+	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
+	$(STAGE) $(TILE)/7_eco.stamp $(TILE)/7_eco.odb \
+	    $(TILE)/7_drt.odb $(TILE_SDC) $(SETUP) $(CORNERS) flow/bfe_tile/settings.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl -- \
+	    sh -c 'env FLOW_LEVEL=bfe_tile FLOW_STAGE=7_drt $(OPENROAD) -log $(TILE)/7_extract.log flow/scripts/extract.tcl && \
+	        env FLOW_LEVEL=bfe_tile $(OPENROAD) -log $(TILE)/7_eco.log flow/scripts/eco.tcl'
+
+tile-final: tile-eco
 	@STAGE_SETTINGS="$(VERSIONS)" \
 	$(STAGE) $(TILE)/8_final.stamp $(TILE)/8_final.spef \
-	    $(TILE)/7_drt.odb $(TILE_SDC) $(SETUP) $(CORNERS) flow/bfe_tile/settings.tcl flow/scripts/final.tcl -- \
+	    $(TILE)/7_eco.odb $(TILE_SDC) $(SETUP) $(CORNERS) flow/bfe_tile/settings.tcl flow/scripts/final.tcl -- \
 	    env FLOW_LEVEL=bfe_tile $(OPENROAD) -log $(TILE)/8_final.log flow/scripts/final.tcl
 
 tile-gds: tile-final
@@ -70,10 +77,17 @@ top-drt: top-grt
 	    $(TOP)/6_grt.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) flow/bfe_top/settings.tcl flow/scripts/drt.tcl -- \
 	    env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/7_drt.log flow/scripts/drt.tcl
 
-top-final: top-drt
+top-eco: top-drt
+	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
+	$(STAGE) $(TOP)/7_eco.stamp $(TOP)/7_eco.odb \
+	    $(TOP)/7_drt.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) flow/bfe_top/settings.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl -- \
+	    sh -c 'env FLOW_LEVEL=bfe_top FLOW_STAGE=7_drt $(OPENROAD) -log $(TOP)/7_extract.log flow/scripts/extract.tcl && \
+	        env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/7_eco.log flow/scripts/eco.tcl'
+
+top-final: top-eco
 	@STAGE_SETTINGS="$(VERSIONS)" \
 	$(STAGE) $(TOP)/8_final.stamp $(TOP)/8_final.spef \
-	    $(TOP)/7_drt.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) flow/bfe_top/settings.tcl flow/scripts/final.tcl -- \
+	    $(TOP)/7_eco.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) flow/bfe_top/settings.tcl flow/scripts/final.tcl -- \
 	    env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/8_final.log flow/scripts/final.tcl
 
 top-gds: top-final tile-gds

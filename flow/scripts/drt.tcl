@@ -17,6 +17,17 @@ if {![grt::have_routes]} {
 }
 
 # ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Fillers of each Vt, since their implant must match the neighbours'. They
+# carry only the M1 rails, so they are placed ahead of routing. Decap cells
+# are left out: their M1 shapes would narrow the router's pin access, and
+# the static drop does not count them.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 set route_args [list \
@@ -29,15 +40,6 @@ detailed_route {*}$route_args
 # The kit has no antenna rules and no diode cell, so the check is kept for
 # its report only.
 check_antennas -report_file $build/7_drt.antenna.rpt
-
-# ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-# Fillers only: decap cells placed after routing can break spacing to the
-# wires, and the static drop does not count them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
-check_placement
 
 if {![design_is_routed]} {
     error "$level has unrouted nets after detailed route"

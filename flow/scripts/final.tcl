@@ -2,13 +2,13 @@
 # final.tcl : final database, DEF, netlist, SPEF and routed timing
 # ============================================================================
 #
-# Reads 7_drt.odb and writes 8_final.odb, .def, .v (logic cells only) and
+# Reads 7_eco.odb and writes 8_final.odb, .def, .v (logic cells only) and
 # .spef (OpenRCX with the platform's rules), then reports timing at SS and FF
 # on the extracted parasitics.
 
 source flow/scripts/setup.tcl
 source flow/scripts/corners.tcl
-read_db $build/7_drt.odb
+read_db $build/7_eco.odb
 global_connect
 write_stage 8_final
 

@@ -13,13 +13,16 @@ set enable_net [[$block findBTerm $scan_enable] getNet]
 # Swap DFFHQN for SDFH
 # ----------------------------------------------------------------------------
 # SDFH has the same D, CLK and QN, so an instance keeps its name and its
-# nets. The asynchronous-reset flops of the reset synchronizers have no scan
-# twin and stay off the chains.
+# nets. Both stages of each reset synchronizer (first_stage_n and
+# second_stage_n) stay plain flops and off the chains. In test mode the
+# bypass takes the reset from its pin, so they would only put shifted data
+# into the reset path.
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL|R)$} $master -> size vt]} {
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL|R)$} $master -> size vt]
+        || [regexp {_stage_n\$} [$inst getName]]} {
         if {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
             dict incr kept $master
         }

@@ -68,7 +68,9 @@ proc u_order {flops band} {
     return [concat [snake $west $band 1] [snake $east $band 0]]
 }
 
-# Synchronizer pairs as {first stage name: second stage flop}.
+# Synchronizer pairs as {first stage name: second stage flop}. The second
+# stage is found by its D pin, behind at most one inverter or buffer, since
+# synthesis renames it after the output it drives.
 proc synchronizer_pairs {flops} {
     set names [dict create]
     foreach flop $flops {
@@ -76,10 +78,28 @@ proc synchronizer_pairs {flops} {
     }
     set pairs [dict create]
     dict for {name flop} $names {
-        set first [string map {second_stage first_stage} $name]
-        if {$first ne $name && [dict exists $names $first]} {
-            dict set pairs $first $flop
+        if {![string match *first_stage* $name]} continue
+        set nets [list [[[lindex $flop 0] findITerm QN] getNet]]
+        set seconds {}
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+                    lappend seconds [$inst getName]
+                } elseif {[regexp {^(INV|BUF)} $master] && $net eq [[[lindex $flop 0] findITerm QN] getNet]} {
+                    lappend nets [[$inst findITerm Y] getNet]
+                }
+            }
         }
+        if {[llength $seconds] != 1 || ![dict exists $names [lindex $seconds 0]]} {
+            error "synchronizer $name: no single second stage ([llength $seconds] found)"
+        }
+        dict set pairs $name [dict get $names [lindex $seconds 0]]
     }
     return $pairs
 }
