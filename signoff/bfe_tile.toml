@@ -23,6 +23,14 @@ hold   = { scan_en = 0, test_mode = 0 }
 stage  = "layout"
 reason = "scan flops and chains are added after synthesis"
 
+# Each chain leaves the tile through a latch that is open while clk is
+# low, so that the first flop of the next tile's chain, clocked later by
+# the top's tree, cannot catch the same edge's data.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches at the four chain ends, transparent while clk is low"
+
 # Modes
 [[mode]]
 name = "func"

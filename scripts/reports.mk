@@ -1,0 +1,24 @@
+# ============================================================================
+# reports.mk : the project's own layout and timing reports
+# ============================================================================
+#
+# Each target reads the final databases, netlists and SPEF of the levels and
+# fails on a FAIL line or a session that ends non-zero. Logs go to $(REPORTS).
+
+REPORTS          ?= build/reports
+REPORT_THREADS   ?= 2
+REPORT_MEMORY_GB ?= 15
+export REPORTS REPORT_THREADS REPORT_MEMORY_GB
+
+.PHONY: report-layout report-regfile flat-timing
+
+# Both levels run, and the target fails if either failed.
+report-layout:
+	./scripts/reports.sh layout bfe_tile; tile=$$?; \
+	./scripts/reports.sh layout bfe_top && exit $$tile
+
+report-regfile:
+	./scripts/reports.sh regfile
+
+flat-timing:
+	./scripts/reports.sh flat
