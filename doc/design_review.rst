@@ -49,7 +49,9 @@ Bench runs are named by their plusargs in ``designs/bfe_top.json``.
        tile pins.
      - ``scripts/scan_shift.sh``: trace of every tile chain and its scan
        enable cone, and a 0011 flush through all four chains
-       (``runs/scan_shift_tile.rst``); the top's chains are not simulated
+       (``runs/scan_shift_tile.rst``). ``scripts/scan_shift_top.sh``: the
+       top's five chains through all twelve tiles, flushed in Verilator
+       (``runs/scan_shift_top.rst``)
    * - R4
      - A configuration written during a sounding changes the report format
        midway, and presetn alone leaves the core with values the registers
@@ -69,10 +71,14 @@ Bench runs are named by their plusargs in ``designs/bfe_top.json``.
      - Balancing every top register to the tiles puts the port registers
        about 400 ps behind the clock pin and makes the 30 ps port skew costly.
      - serious
-     - Short early branch for port registers, pass-through and SRAM clocks,
-       balanced trunk only for the array interface.
-     - Clock-tree stage, skew and insertion-delay script, signoff clocks
-       check, flat timing (open until the clock tree is built)
+     - Planned: short early branch for port registers, pass-through and
+       SRAM clocks, balanced trunk only for the array interface. Built:
+       every top register balanced to the tiles' registers, since the
+       strip's own branch needs 560 to 610 ps at SS across the 650 um strip
+       and the step to the interface cost over 8,900 hold buffers
+       (``runs/top_cts_first.rst``).
+     - ``make top-cts``, ``scripts/layout_report.tcl`` (latency and skew),
+       signoff clocks check, ``scripts/flat_timing.tcl``
    * - R7
      - A load read and an H write meet in one bank when H arrives slowly.
      - minor
@@ -94,8 +100,8 @@ Bench runs are named by their plusargs in ``designs/bfe_top.json``.
    * - R10
      - The plan's outline figures did not close (48.9% instead of 52%).
      - minor
-     - About 486 x 442 um at 52% and 1.1:1 with 16 um insets, replaced by
-       measured areas at RTL freeze.
+     - Outline derived from the measured areas at RTL freeze
+       (``doc/specification.rst`` 8.2).
      - ``scripts/check_floorplan.tcl`` in CI
    * - R11
      - One late derate on typical-only SRAM views makes them slower at FF,

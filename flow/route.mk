@@ -57,18 +57,18 @@ tile-views: tile-final
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
-TOP_CLOCK = flow/scripts/top_cts.tcl flow/scripts/top_clock.tcl
+TOP_CLOCK = flow/scripts/top_clock.tcl flow/scripts/port_regions.tcl
 
 top-cts: top-place
 	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
 	$(STAGE) $(TOP)/5_cts.stamp $(TOP)/5_cts.odb \
-	    $(TOP)/4_place.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) flow/bfe_top/settings.tcl $(wildcard $(TOP_CLOCK)) -- \
+	    $(TOP)/4_place.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) flow/bfe_top/settings.tcl $(TOP_CLOCK) flow/scripts/top_cts.tcl -- \
 	    env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/5_cts.log flow/scripts/top_cts.tcl
 
 top-grt: top-cts
 	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
 	$(STAGE) $(TOP)/6_grt.stamp $(TOP)/6_grt.odb \
-	    $(TOP)/5_cts.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) flow/bfe_top/settings.tcl flow/scripts/top_grt.tcl -- \
+	    $(TOP)/5_cts.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) flow/bfe_top/settings.tcl $(TOP_CLOCK) flow/scripts/top_grt.tcl -- \
 	    env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/6_grt.log flow/scripts/top_grt.tcl
 
 top-drt: top-grt

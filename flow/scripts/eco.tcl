@@ -4,7 +4,7 @@
 #
 # Reads 7_drt.odb with its extraction 7_drt.spef (extract.tcl) and writes
 # 7_eco.odb. New and resized cells are legalized with every other cell
-# locked, and the nets they touch are routed again. Extraction drops the
+# locked, and the whole design is routed again from its global routes. Extraction drops the
 # router's patches from the database in memory, so it runs only after the
 # database is written.
 
@@ -56,7 +56,19 @@ foreach inst [$block getInsts] {
 # Nets whose pins change without a change to the cells on them
 set rerouted [dict create]
 
+# The routed database keeps the guides but not the global routes that the
+# repair estimates from, so the design is routed globally again, with the
+# capacity that each level's global-route stage keeps back.
 remove_fillers
+if {$level eq "bfe_tile"} {
+    set adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15}
+} else {
+    set adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.10}
+}
+foreach {layer adjustment} $adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
@@ -116,19 +128,24 @@ puts "port buffers inserted: $port_buffers"
 # Clock leaves
 # ----------------------------------------------------------------------------
 # Sign-off holds register clock pins to 60 ps at TT, about 67 ps at SS. A
-# leaf whose 30 sinks spread over its whole cluster misses that on its wire
-# alone, so a copy of the leaf buffer, driven from the same net, takes the
-# half of the sinks farther from it.
+# leaf whose sinks spread far from it misses that on its wire alone. Its
+# sinks are cut into groups along their longer spread, about one group for
+# every 60 ps of slew, and every group but the one nearest the leaf gets a
+# copy of the leaf buffer at its centre, driven from the leaf's own input.
 set leaf_limit 60.0
 set leaves [dict create]
 foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= $leaf_limit} continue
+    set slew [get_property $pin slew_max]
+    if {$slew <= $leaf_limit} continue
     foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        dict set leaves [get_full_name [get_cells -of_objects $driver]] 1
+        set name [get_full_name [get_cells -of_objects $driver]]
+        if {![dict exists $leaves $name] || [dict get $leaves $name] < $slew} {
+            dict set leaves $name $slew
+        }
     }
 }
 set split 0
-foreach name [dict keys $leaves] {
+dict for {name slew} $leaves {
     set leaf [$block findInst $name]
     if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]} continue
     set input [[$leaf findITerm A] getNet]
@@ -137,28 +154,44 @@ foreach name [dict keys $leaves] {
     set sinks {}
     foreach iterm [$output getITerms] {
         if {![$iterm isInputSignal]} continue
-        lassign [centre_of [$iterm getInst]] x y
-        lappend sinks [list $iterm [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $x $y]
+        lappend sinks [list $iterm {*}[centre_of [$iterm getInst]]]
     }
-    set sinks [lsort -real -index 1 $sinks]
-    set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
-    set copy_net [odb::dbNet_create $block ${name}_split]
-    set copy [odb::dbInst_create $block [$leaf getMaster] ${name}_split]
-    [$copy findITerm A] connect $input
-    [$copy findITerm Y] connect $copy_net
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach sink $far {
-        lassign $sink iterm distance x y
-        $iterm disconnect
-        $iterm connect $copy_net
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+    set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sinks [lsort -real -index $axis $sinks]
+    set count [expr {min([llength $sinks], max(2, int(ceil($slew / $leaf_limit))))}]
+    set groups {}
+    for {set index 0} {$index < $count} {incr index} {
+        set first [expr {$index * [llength $sinks] / $count}]
+        set last  [expr {($index + 1) * [llength $sinks] / $count - 1}]
+        set group [lrange $sinks $first $last]
+        set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+        set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+        lappend groups [list $group $centre_x $centre_y [expr {abs($centre_x - $leaf_x) + abs($centre_y - $leaf_y)}]]
     }
-    $copy setLocation [dbu [expr {$sum_x / [llength $far]}]] [dbu [expr {$sum_y / [llength $far]}]]
-    $copy setPlacementStatus PLACED
+    set groups [lrange [lsort -real -index 3 $groups] 1 end]
+    set copy_index 0
+    foreach entry $groups {
+        lassign $entry group centre_x centre_y
+        set copy_name ${name}_split$copy_index
+        set copy_net [odb::dbNet_create $block $copy_name]
+        $copy_net setSigType CLOCK
+        set copy [odb::dbInst_create $block [$leaf getMaster] $copy_name]
+        [$copy findITerm A] connect $input
+        [$copy findITerm Y] connect $copy_net
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation [dbu $centre_x] [dbu $centre_y]
+        $copy setPlacementStatus PLACED
+        incr copy_index
+    }
     dict set rerouted [$output getName] $output
     dict set rerouted [$input getName] $input
+    puts [format "clock leaf %s: %.1f ps at SS, %d sinks in %d groups" $name $slew [llength $sinks] $count]
     incr split
 }
 global_connect
@@ -167,11 +200,16 @@ puts "clock leaves split: $split"
 # ----------------------------------------------------------------------------
 # Slew, setup and hold
 # ----------------------------------------------------------------------------
-repair_design -max_utilization [expr {100 * $utilization_max}]
-repair_timing -setup -setup_margin 5.0 -repair_tns 100 -max_utilization [expr {100 * $utilization_max}]
+# A net that the repair makes or changes has no extracted parasitics, and
+# would be timed as ideal. The repair therefore works on global-route
+# estimates, which read setup about 8 ps worse than the extraction and slew
+# about a quarter better, hence the margins.
+estimate_parasitics -global_routing
+repair_design -slew_margin 25 -cap_margin 20 -max_utilization [expr {100 * $utilization_max}]
+repair_timing -setup -setup_margin 10.0 -repair_tns 100 -max_utilization [expr {100 * $utilization_max}]
 set slvt [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt
-repair_timing -hold -hold_margin 5.0 -max_utilization [expr {100 * $utilization_max}]
+repair_timing -hold -hold_margin 8.0 -max_utilization [expr {100 * $utilization_max}]
 unset_dont_use $slvt
 
 # ----------------------------------------------------------------------------
@@ -201,14 +239,22 @@ foreach inst $changed {
         dict set rerouted [$net getName] $net
     }
 }
-foreach net [dict values $rerouted] {
+global_route -end_incremental
+
+# Routing only the touched nets around the fixed wires of the others gave
+# detours (a write-data net grew from 18.6 to 29.9 fF) and pins without an
+# access point (DRT-1231). Every signal wire is therefore destroyed, and the
+# router starts again from the new global routes.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr cleared
     }
 }
-puts "nets routed again: [dict size $rerouted]"
-global_route -end_incremental
+puts "ECO nets: [dict size $rerouted], signal wires destroyed: $cleared"
 
 detailed_route -output_drc $build/7_eco.drc.rpt -verbose 1
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
