@@ -4,8 +4,8 @@
 
 CORNERS = flow/scripts/corners.tcl
 
-.PHONY: tile-cts tile-grt tile-drt tile-eco tile-final tile-gds tile-views
-.PHONY: top-cts top-grt top-drt top-eco top-final top-gds
+.PHONY: tile-cts tile-grt tile-drt tile-eco tile-touchup tile-final tile-gds tile-views
+.PHONY: top-cts top-grt top-drt top-eco top-touchup top-final top-gds
 
 tile-cts: tile-place
 	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
@@ -32,10 +32,16 @@ tile-eco: tile-drt
 	    sh -c 'env FLOW_LEVEL=bfe_tile FLOW_STAGE=7_drt $(OPENROAD) -log $(TILE)/7_extract.log flow/scripts/extract.tcl && \
 	        env FLOW_LEVEL=bfe_tile $(OPENROAD) -log $(TILE)/7_eco.log flow/scripts/eco.tcl'
 
-tile-final: tile-eco
+tile-touchup: tile-eco
+	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
+	$(STAGE) $(TILE)/7_touchup.stamp $(TILE)/7_touchup.odb \
+	    $(TILE)/7_eco.odb $(TILE)/7_eco.spef $(TILE_SDC) $(SETUP) $(CORNERS) flow/bfe_tile/settings.tcl flow/scripts/touchup.tcl -- \
+	    env FLOW_LEVEL=bfe_tile $(OPENROAD) -log $(TILE)/7_touchup.log flow/scripts/touchup.tcl
+
+tile-final: tile-touchup
 	@STAGE_SETTINGS="$(VERSIONS)" \
 	$(STAGE) $(TILE)/8_final.stamp $(TILE)/8_final.spef \
-	    $(TILE)/7_eco.odb $(TILE_SDC) $(SETUP) $(CORNERS) flow/bfe_tile/settings.tcl flow/scripts/final.tcl -- \
+	    $(TILE)/7_touchup.odb $(TILE_SDC) $(SETUP) $(CORNERS) flow/bfe_tile/settings.tcl flow/scripts/final.tcl -- \
 	    env FLOW_LEVEL=bfe_tile $(OPENROAD) -log $(TILE)/8_final.log flow/scripts/final.tcl
 
 tile-gds: tile-final
@@ -84,10 +90,16 @@ top-eco: top-drt
 	    sh -c 'env FLOW_LEVEL=bfe_top FLOW_STAGE=7_drt $(OPENROAD) -log $(TOP)/7_extract.log flow/scripts/extract.tcl && \
 	        env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/7_eco.log flow/scripts/eco.tcl'
 
-top-final: top-eco
+top-touchup: top-eco
+	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
+	$(STAGE) $(TOP)/7_touchup.stamp $(TOP)/7_touchup.odb \
+	    $(TOP)/7_eco.odb $(TOP)/7_eco.spef $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) flow/bfe_top/settings.tcl flow/scripts/touchup.tcl -- \
+	    env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/7_touchup.log flow/scripts/touchup.tcl
+
+top-final: top-touchup
 	@STAGE_SETTINGS="$(VERSIONS)" \
 	$(STAGE) $(TOP)/8_final.stamp $(TOP)/8_final.spef \
-	    $(TOP)/7_eco.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) flow/bfe_top/settings.tcl flow/scripts/final.tcl -- \
+	    $(TOP)/7_touchup.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) flow/bfe_top/settings.tcl flow/scripts/final.tcl -- \
 	    env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/8_final.log flow/scripts/final.tcl
 
 top-gds: top-final tile-gds

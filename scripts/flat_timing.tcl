@@ -173,6 +173,13 @@ puts [format "%-14s %d s" linked [expr {[clock seconds] - $start}]]
 set ::clock_tree_built 1
 read_sdc $top_sdc
 set_propagated_clock [all_clocks]
+
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in
+# shift the gated registers would have no capture clock. test_mode is left
+# free here instead, which times both of its values.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports test_mode]
+}
 puts [format "%-14s %d s" constrained [expr {[clock seconds] - $start}]]
 
 # The tile's SPEF is split in two. Nets on a tile port continue in the

@@ -6,12 +6,13 @@ design  = "designs/bfe_top.json"
 
 [vars]
 tile_views = "build/bfe_tile/views"
+top_build  = "build/bfe_top"
 
 # Layout from make top-gds
 [files]
 synth = "build/bfe_top/1_synth.v"
-odb   = "build/bfe_top/8_final.odb"
-gds   = "build/bfe_top/8_final.gds"
+odb   = "$top_build/8_final.odb"
+gds   = "$top_build/8_final.gds"
 
 [[macro]]
 name  = "fakeram_256x128"

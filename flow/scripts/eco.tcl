@@ -53,30 +53,16 @@ set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-# Nets whose pins change without a change to the cells on them
-set rerouted [dict create]
 
-# The routed database keeps the guides but not the global routes that the
-# repair estimates from, so the design is routed globally again, with the
-# capacity that each level's global-route stage keeps back.
 remove_fillers
-if {$level eq "bfe_tile"} {
-    set adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15}
-} else {
-    set adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.10}
-}
-foreach {layer adjustment} $adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 100
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Cells without a load
 # ----------------------------------------------------------------------------
-# Scan stitching leaves the tie cells that held the chain-end ports low in
-# the netlist with no load, under the ports' net names, and write_verilog
-# then gives each port a second driver. Buffers left without a load go too.
+# Buffers, inverters and ties that drive nothing are removed. Such a cell
+# left on a chain-end port by scan stitching would give the port a second
+# driver in the written netlist.
 set removed 0
 foreach inst [$block getInsts] {
     if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} continue
@@ -88,12 +74,6 @@ foreach inst [$block getInsts] {
     }
     set net [$output getNet]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
-    foreach iterm [$inst getITerms] {
-        set input [$iterm getNet]
-        if {[$iterm isInputSignal] && $input ne "NULL"} {
-            dict set rerouted [$input getName] $input
-        }
-    }
     puts "removed [$inst getName] ([[$inst getMaster] getName])"
     odb::dbInst_destroy $inst
     if {$net ne "NULL"} {
@@ -189,8 +169,6 @@ dict for {name slew} $leaves {
         $copy setPlacementStatus PLACED
         incr copy_index
     }
-    dict set rerouted [$output getName] $output
-    dict set rerouted [$input getName] $input
     puts [format "clock leaf %s: %.1f ps at SS, %d sinks in %d groups" $name $slew [llength $sinks] $count]
     incr split
 }
@@ -200,27 +178,28 @@ puts "clock leaves split: $split"
 # ----------------------------------------------------------------------------
 # Slew, setup and hold
 # ----------------------------------------------------------------------------
-# A net that the repair makes or changes has no extracted parasitics, and
-# would be timed as ideal. The repair therefore works on global-route
-# estimates, which read setup about 8 ps worse than the extraction and slew
-# about a quarter better, hence the margins.
-estimate_parasitics -global_routing
-repair_design -slew_margin 25 -cap_margin 20 -max_utilization [expr {100 * $utilization_max}]
-repair_timing -setup -setup_margin 10.0 -repair_tns 100 -max_utilization [expr {100 * $utilization_max}]
+# The repair times every net on its extracted parasitics. A net that it
+# makes has none and would be timed as ideal, so setup is repaired by sizing
+# and Vt alone, which keeps the nets as extracted. Buffers that the slew and
+# hold repairs add drive short new nets, and hold keeps a margin for them.
+repair_design -max_utilization [expr {100 * $utilization_max}]
+repair_timing -setup -setup_margin 5.0 -repair_tns 100 -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning -max_utilization [expr {100 * $utilization_max}]
 set slvt [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt
-repair_timing -hold -hold_margin 8.0 -max_utilization [expr {100 * $utilization_max}]
+repair_timing -hold -hold_margin 10.0 -max_utilization [expr {100 * $utilization_max}]
 unset_dont_use $slvt
 
 # ----------------------------------------------------------------------------
 # Legalize and route again
 # ----------------------------------------------------------------------------
-set changed {}
+# New and resized cells are legalized with every other cell locked.
+set changed 0
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
+        incr changed
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -230,21 +209,15 @@ detailed_placement -max_displacement $max_displacement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-puts "ECO cells: [llength $changed]"
-
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        dict set rerouted [$net getName] $net
-    }
-}
+check_placement
+puts "ECO cells: $changed"
 global_route -end_incremental
 
 # Routing only the touched nets around the fixed wires of the others gave
 # detours (a write-data net grew from 18.6 to 29.9 fF) and pins without an
 # access point (DRT-1231). Every signal wire is therefore destroyed, and the
-# router starts again from the new global routes.
+# router starts again from the global routes, the ECO's nets' new ones and
+# the others' as kept in the database.
 set cleared 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -254,7 +227,7 @@ foreach net [$block getNets] {
         incr cleared
     }
 }
-puts "ECO nets: [dict size $rerouted], signal wires destroyed: $cleared"
+puts "signal wires destroyed: $cleared"
 
 detailed_route -output_drc $build/7_eco.drc.rpt -verbose 1
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -2,14 +2,23 @@
 # final.tcl : final database, DEF, netlist, SPEF and routed timing
 # ============================================================================
 #
-# Reads 7_eco.odb and writes 8_final.odb, .def, .v (logic cells only) and
+# Reads 7_touchup.odb and writes 8_final.odb, .def, .v (logic cells only) and
 # .spef (OpenRCX with the platform's rules), then reports timing at SS and FF
 # on the extracted parasitics.
 
 source flow/scripts/setup.tcl
 source flow/scripts/corners.tcl
-read_db $build/7_eco.odb
+read_db $build/7_touchup.odb
 global_connect
+
+# A net named like an instance makes its SPEF nodes read as that
+# instance's pins (STA-1652), so such a net is renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+    }
+}
 write_stage 8_final
 
 # ----------------------------------------------------------------------------

@@ -3,7 +3,7 @@
 # gds.sh : stream one level's final DEF with its cells' GDS into 8_final.gds
 # ============================================================================
 #
-#   gds.sh LEVEL
+#   gds.sh LEVEL       (FLOW_BUILD names another build folder)
 #
 # Uses the flow's own KLayout technology template and def2stream.py. The
 # LEF paths in the generated .lyt count from the DEF's folder, so the DEF
@@ -12,7 +12,7 @@
 set -euo pipefail
 
 level=$1
-build=$(realpath "build/$level")
+build=$(realpath "${FLOW_BUILD:-build/$level}")
 platform=$FLOW_HOME/platforms/asap7
 lefs=("$platform/lef/asap7_tech_1x_201209.lef")
 gds=()

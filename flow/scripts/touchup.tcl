@@ -1,0 +1,110 @@
+# ============================================================================
+# touchup.tcl : last slew and setup repair on the ECO's routed database
+# ============================================================================
+#
+# Reads 7_eco.odb with its extraction 7_eco.spef and writes 7_touchup.odb.
+# Only the nets of new and resized cells are routed again, so that every
+# other net keeps the wires that were extracted.
+
+source flow/scripts/setup.tcl
+source flow/scripts/corners.tcl
+read_db $build/7_eco.odb
+set corners {SS FF}
+read_corners $corners
+if {$level eq "bfe_top"} {
+    read_macro_corners $corners
+}
+set_repair_cells
+set_parasitics
+set ::clock_tree_built 1
+read_sdc constraints/$level.flow.sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach corner $corners {
+    read_spef -corner $corner $build/7_eco.spef
+}
+
+proc worst_of {side} {
+    global corners
+    set worst 1e9
+    foreach corner $corners {
+        set worst [expr {min($worst, [worst_slack $corner $side])}]
+    }
+    return $worst
+}
+puts [format "before: setup %.1f ps, hold %.1f ps" [worst_of max] [worst_of min]]
+
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Setup is repaired by sizing and Vt alone, so that the nets keep their
+# extracted parasitics. Slew buffers drive short new nets.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 5 -max_utilization [expr {100 * $utilization_max}]
+repair_timing -setup -setup_margin 5.0 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+    -max_utilization [expr {100 * $utilization_max}]
+set slvt [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $slvt
+repair_timing -hold -hold_margin 5.0 -max_utilization [expr {100 * $utilization_max}]
+unset_dont_use $slvt
+
+# ----------------------------------------------------------------------------
+# Legalize and route the touched nets
+# ----------------------------------------------------------------------------
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement $max_displacement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+set touched [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "touch-up cells: [llength $changed], nets routed again: [dict size $touched]"
+global_route -end_incremental
+
+detailed_route -output_drc $build/7_touchup.drc.rpt -verbose 1
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement
+if {![design_is_routed]} {
+    error "$level has unrouted nets after the touch-up"
+}
+write_stage 7_touchup
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/7_touchup.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/7_touchup.spef
+}
+puts [format "after: setup %.1f ps, hold %.1f ps" [worst_of max] [worst_of min]]
