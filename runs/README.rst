@@ -44,6 +44,14 @@ T11    tile    global route (stop)   73,626  53.8%  --           --            -
 T12    tile    global route          73,626  53.8%  -118.6       -15.051       -37.9      0     n/r  8,286      tile_grt_first.rst
 T13    tile    global route          74,330  54.2%  -2.5         -0.019        +10.0      0     n/r  8,350      tile_grt_first.rst
 T14    tile    global route          74,367  54.3%  -2.5         -0.016        +10.0      0     n/r  8,355      tile_grt_first.rst
+T15    tile    placed                71,523  52.5%  +1.2         0             -11.4      n/r   n/r  8,085      tile_route_first.rst
+T16    tile    global route          --      --     -28.9        -0.271        +10.0      0     n/r  --         tile_route_first.rst
+T17    tile    detailed route        --      --     -20.6        --            -18.1      0     0    --         tile_route_first.rst
+T18    tile    ECO 1                 --      --     +0.3         0             +5.2       --    0    --         tile_route_first.rst
+T19    tile    ECO 2                 --      --     -107.5       -7.326        -37.1      --    0    --         tile_route_first.rst
+T20    tile    ECO 3 (stopped)       --      --     --           --            --         --    --   --         tile_route_first.rst
+T21    tile    ECO 4                 --      --     -5.2         -0.006        +7.9       --    0    --         tile_route_first.rst
+T22    tile    touch-up 1            --      --     -69.1        --            +8.0       --    0    --         tile_route_first.rst
 P1     top     netlist (unreadable)  --      --     --           --            --         n/r   n/r  --         top_synth_blackbox.rst
 P2     top     scan stitch (failed)  --      --     --           --            --         n/r   n/r  --         top_place_chains.rst
 P3     top     placed                13,777  52.4%  -1,735.6     -2,495.0      -962.0     n/r   n/r  3,748      top_place_tile_view.rst
@@ -56,6 +64,7 @@ P9     top     placed                16,687  52.6%  -681.8       -18.0         -
 P10    top     placed                17,590  52.6%  -255.9       -2.8          -209.6     n/r   n/r  4,494      top_place_sram_pairs.rst
 P11    top     placed                17,281  52.6%  0.0          0             -208.3     n/r   n/r  4,387      top_place_twelve_tiles.rst
 P12    top     placed                16,242  52.6%  0.0          0             -202.5     n/r   n/r  3,830      top_place_twelve_tiles.rst
+P13    top     final (trial)         --      --     -49.3        -0.269        -19.7      0     0    --         top_cts_first.rst
 =====  ======  ====================  ======  =====  ===========  ============  =========  ====  ===  =========  ===============================
 
 The RTL changed between runs (the tile between T3 and T7, the top before

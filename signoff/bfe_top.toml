@@ -22,10 +22,24 @@ name  = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.v"]
 
 [[inserted]]
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "g_tile[0].u_tile/scan_in*"]
 hold   = { scan_en = 0, test_mode = 0 }
 stage  = "layout"
-reason = "scan flops, chains and lockup latches are added after synthesis"
+reason = "scan flops, chains and lockup latches are added after synthesis; the first tile's chain inputs follow the top's own segment"
+
+# Chains 0 to 3 leave the top's segment for the first tile, and chain 4
+# leaves the top, through a latch open while the clock is low.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches at the ends of the top's chain segments, transparent while the clock is low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+          "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+          "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned, so the two low address bits are not decoded, and no writable field lies above bit 15"
 
 # Modes
 [[mode]]

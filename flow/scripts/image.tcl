@@ -1,9 +1,13 @@
 # ============================================================================
-# image.tcl : picture of a placed level
+# image.tcl : picture of a placed or routed level
 # ============================================================================
 
+# FLOW_IMAGE_DB and FLOW_IMAGE name the database and the picture, by
+# default the placed level's.
 set level $::env(FLOW_LEVEL)
-read_db build/$level/4_place.odb
+set database [expr {[info exists ::env(FLOW_IMAGE_DB)] ? $::env(FLOW_IMAGE_DB) : "build/$level/4_place.odb"}]
+set picture  [expr {[info exists ::env(FLOW_IMAGE)] ? $::env(FLOW_IMAGE) : "runs/${level}_place.png"}]
+read_db $database
 
 # save_image fails here unless something is printed after read_db.
 puts "picture of [[ord::get_db_block] getName]"
@@ -18,4 +22,8 @@ gui::set_display_controls "Nets/Clock" visible false
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -area $area -resolution $microns_per_pixel [file normalize runs/${level}_place.png]
+if {[info exists ::env(FLOW_IMAGE_DB)]} {
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+}
+save_image -area $area -resolution $microns_per_pixel [file normalize $picture]

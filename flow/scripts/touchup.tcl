@@ -1,5 +1,5 @@
 # ============================================================================
-# touchup.tcl : last slew and setup repair on the ECO's routed database
+# touchup.tcl : last setup repair on the ECO's routed database
 # ============================================================================
 #
 # Reads 7_eco.odb with its extraction 7_eco.spef and writes 7_touchup.odb.
@@ -44,10 +44,10 @@ foreach inst [$block getInsts] {
 # Repair
 # ----------------------------------------------------------------------------
 # Setup is repaired by sizing and Vt alone, so that the nets keep their
-# extracted parasitics. Slew buffers drive short new nets.
+# extracted parasitics. Slew is not repaired here: a first run that did so
+# timed the new buffers' nets as ideal and ended at -69.1 ps once extracted.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 5 -max_utilization [expr {100 * $utilization_max}]
 repair_timing -setup -setup_margin 5.0 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
     -max_utilization [expr {100 * $utilization_max}]
 set slvt [get_lib_cells */*_ASAP7_75t_SL]

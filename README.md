@@ -9,75 +9,99 @@ values over APB. A 289-bit soft-bit bus passes through in two register stages.
 The block is built in ASAP7 at 1.0 GHz, with OpenROAD-flow-scripts for
 synthesis and the project's own Tcl stages after it.
 
-![Placed top level: 12 tiles above the SRAM strip](runs/bfe_top_place.png)
+![Routed top level: 12 tiles above the SRAM strip](runs/bfe_top_route.png)
 
-The design is **not signed off**. It is at the trial-netlist stage: both levels
-are placed at full size and meet timing at placement with ideal clocks, and
-the tile has a clock tree and a global route. The top's clock tree, detailed
-routing, GDS, hand-off views and a whole `signoff` run are still to come.
+The design is **not signed off**. Both levels are routed to GDS at full size
+and have had a whole `signoff` run. The tile's run (T21) passed 24 checks and
+failed three: setup by 5.2 ps on 2 endpoints, slew on 12 pins (335.6 ps against
+320) and the missing run record. The top's run (P13) is listed below with its
+misses. RTL freeze is declared below.
 
 ## Targets and results
 
-Figures come from commit `a05a202` (RTL, bench) and the runs T8 and P12
-recorded in `runs/README.rst` (placement). Placement figures use ideal clocks
-and wire estimates, and the top's rest on the tile's estimated views and the
-SRAMs' typical-only views, so they are estimates.
+Figures come from commit `c0501ef` and later, at the runs named, which are
+recorded in `runs/README.rst` and `runs/tile_route_first.rst`. Sign-off
+excerpts are in `runs/signoff/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Report time, sweep limit 4 | at most 14,000 cycles | 8,094 cycles (12 tiles) | bench `test=workload`, FIGURE report_cycles |
-| Cycles per tone per tile | about 1,300 | 839 (busy), 804 (load to drain request) | bench FIGURE tone_cycles, `doc/tile.rst` |
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps | tile +1.2 ps, top 0.0 ps worst setup slack placed | runs T8, P12 |
-| Tile after clock tree and global route | setup and hold met | setup -2.5 ps at SS, hold +15.1 ps (SS) and +10.0 ps (FF), 0 overflow | run T14 |
-| Top hold | at SS and FF | not repaired yet (-203 ps before the tree) | run P12 |
+| Cycles per tone per tile | about 1,300 | 839 (busy), 804 (load to drain request) | bench FIGURE tone_cycles |
+| Tile setup at 1.0 GHz | met at SS, 5% OCV, 30 ps | -5.2 ps on 2 of 7,030 endpoints | `signoff` slack, run T21 |
+| Tile hold | met at SS and FF | met (+7.9 ps worst, own extraction) | `signoff` slack, run T21 |
+| Tile slew | 320 ps (Liberty) | 12 pins over, 335.6 ps worst | `signoff` electrical, run T21 |
+| Tile clock-pin slew | 60 ps at TT | met | `signoff` clocks, run T21 |
+| Tile DRC, LVS, routing | clean | pass (ASAP7: layout traced to cell pins) | `signoff` drc, lvs, routing, run T21 |
+| Tile static drop | 1% of the supply | pass | `signoff` ir, run T21 |
+| Top | whole sign-off | see "Closed and open" | `signoff` on P13 |
 | Tile count | 12 to 16 | 12 | `doc/specification.rst` 8.1 |
-| Placed cells | about 396,000 | 71,523 a tile, 874,516 in total | runs T8, P12 with the stitch fix |
-| Tile utilization | 50% at start | 52.5% placed | run T8 |
-| Top utilization | 52% at start | 52.6% placed | run P12 |
-| Channels between tiles | at most 12 um | 10.4 um widest | `make check-floorplan-top` |
-| SLVT share | at most 25% | tile 0.7%, top 0% | runs T8, P12 |
-| Register file | share and slack reported | 30.4% of tile cell area, read +167 ps, write +7 ps | run T8 |
-| Bench on RTL | every run passes | 12 of 12 | `signoff run ... --only bench` |
-| Coverage | 90% lines and branches | 100% and 99.5% | `signoff run ... --only coverage` |
+| Placed cells | about 396,000 | 71,523 a tile placed, 874,516 in total | runs T15, P12 |
+| Outline | 1.1:1, 52% top, 50% tile | 654.912 x 596.160 um, tile 146.880 x 108.540 um | `doc/specification.rst` 8.2 |
+| Channels between tiles | at most 12 um | 9.94 to 10.37 um | `scripts/layout_report.tcl` |
+| Register file | share and slack reported | 29.7% of tile cell area; read +94 ps, write -2.5 ps at global route (T14) | `scripts/regfile_report.tcl` |
+| Bench on RTL | every run passes | 12 of 12 | `signoff` bench |
+| Coverage | 90% lines and branches | 100% and 99.5% | `signoff` coverage |
+| Mutants | 85% and 70% | pass at both levels | `signoff` mutants |
 | Four-state reset | no unknown control output | pass | `scripts/xcheck.sh` |
-| Scan shift | every chain flushes | tile: 4 chains of 874-875 flops pass; top not simulated | `scripts/scan_shift.sh` |
-| Mutants | 85% and 70% | top 96.7% and 85%, tile 90% and 95% | `signoff run ... --only mutants` at `a05a202` |
-| Early sign-off | sdc, constrained, exceptions | pass at both levels | `make early` |
-| Static IR drop | 1% tile, 2% top | not measured | |
-| DRC, LVS, antennas | clean | not run | |
+| Scan shift | every chain flushes | tile 4 chains, top 5 chains through all 12 tiles, pass | `scripts/scan_shift_top.sh` |
+
+## RTL freeze
+
+The RTL is frozen at commit `c0501ef`. The tile count is 12, the
+pass-through latency is two `clk` cycles (`doc/interface.rst` 2.5, given to
+both neighbours in `doc/integration.rst`), and the outline is the one derived
+in `doc/specification.rst` 8.2 from the measured cell areas at 52% top and
+50% tile utilization. A later RTL change needs a reason from a report, a
+review finding or a failing test. One such reason is already known: the
+register file's write-collision assertion has no reset qualifier, so it
+fires in the top's gate-level simulation from the all-ones start
+(see below).
 
 ## Closed and open
 
 Closed:
-- Specification, interface datasheet and review table (`doc/`).
-- Bit-accurate reference model and its generated cases (`model/`, `tests/cases/`).
-- RTL of every unit at both levels (`rtl/`), 12 bench runs passing on RTL,
-  mutants above both bars at both levels, full line and branch coverage, and a
-  four-state reset check.
-- Constraints by mode and level (`constraints/`), synthesis and placement at
-  full size with scan chains stitched (`flow/`), floorplan check and early
-  sign-off in CI.
+- Specification, interface datasheet, integration notes and review table
+  (`doc/`), bit-accurate reference model and its cases (`model/`,
+  `tests/cases/`).
+- RTL at both levels, 12 bench runs passing, full line and 99.5% branch
+  coverage, mutants above both bars, four-state reset check.
+- Tile flow to GDS: clock tree, global and detailed route, ECO, hand-off
+  views (LEF, Liberty at SS, TT and FF, each in a session of its own from an
+  SDC without a driving cell), netlist and SPEF (`make tile-gds tile-views`).
+- Top flow to GDS with the tile as a macro, including its own clock tree
+  (`make top-gds`).
+- Scan at both levels with lockup latches, synchronizer pairs kept
+  together and reset synchronizers off the chains, flushed through every
+  chain at both levels.
+- The project's own scripts: layout report (utilization, Vt share, channels,
+  clock latency, skew and clock-pin slew), register file report and flat
+  timing (`make report-layout report-regfile flat-timing`), each seen to fail
+  on a bad input (`runs/own_reports.rst`).
 
-Open:
-- The top's clock tree, detailed routing at both levels, GDS, hand-off views
-  (LEF, Liberty, netlist, SPEF) and the whole `signoff` run at both levels.
-- The tile misses setup by 2.5 ps at global route, on a register-file write
-  whose gated clock branch spreads by about 150 ps once routed. The tile's
-  views for the top still come from a stock tree.
-- The project's own scripts for flat timing and clock slew are not yet
-  written, and the top's chains are not simulated. Gate-level simulation has
-  not been run.
-- The tile is about three times the planned 24,000 cells (see
-  `doc/specification.rst` 8.1). Its synthesized netlist (71,298 cells) is just
-  under the size bar of 1.5 x 48,000.
-- CI took 35 minutes in a fresh clone with 4 threads (over the 20-minute
-  aim), 20 of them in mutant testing.
+Open (each stands in the sign-off run's figures until it is closed):
+- Tile: setup -5.2 ps and 12 slew pins (run T21). A touch-up stage
+  (`flow/scripts/touchup.tcl`) repairs both on the ECO's extraction; its
+  result is not yet signed off.
+- Top: see the P13 sign-off excerpt in `runs/signoff/`. Its gate-level
+  simulation fails from the all-ones start on the tile's register-file
+  assertion, the RTL comparison leaves four registers of `u_report` undecided,
+  and the first tile's chain inputs differ from the synthesized netlist as
+  scan requires.
+- The top was routed on the tile's views of its first ECO (same LEF), and
+  has not been rebuilt by `make top-gds` on the final views.
+- The top's clock tree balances every register to the tiles (about 840 ps of
+  insertion at SS) instead of the plan's early branch (R6 in
+  `doc/design_review.rst`, `runs/top_cts_first.rst`).
+- The flat timing, layout and register-file reports have not yet run on the
+  final databases of both levels.
+- No run record (`runs/signoff.csv`) has been written, since no level passes.
+- CI took 35 minutes at 4 threads at the last rehearsal (aim 20).
 
 ## Tools
 
 The project needs the installed `signoff` command (its verdict SIGNOFF PASS is
 the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7
-platform, Yosys, Verilator 5, Icarus Verilog and Python 3 with NumPy.
+platform, KLayout, Yosys, Verilator 5, Icarus Verilog and Python 3 with NumPy.
 
 ## Use
 
@@ -86,12 +110,15 @@ platform, Yosys, Verilator 5, Icarus Verilog and Python 3 with NumPy.
 | `make test` | model self-check, four-state reset check, then `signoff run --only lock,design,bench` at both levels (with coverage at the top) |
 | `make mutants` | mutant testing at both levels |
 | `make tile-place`, `make top-place` | synthesis, floorplan, power grid, scan and placement of one level |
-| `make tile-cts`, `make tile-grt` | the tile's clock tree and global route |
-| `make scan-shift`, `make xcheck` | scan flush through the tile's chains, four-state reset check |
-| `make check-floorplan` | floorplan and scan rules on the placed tile |
+| `make tile-gds tile-views` | the tile through clock tree, routing, ECO, touch-up and final files, and its hand-off views |
+| `make top-gds` | the top to GDS on the tile's views |
+| `make scan-shift`, `make scan-shift-top` | scan flush through the tile's chains, and through both levels' final databases |
+| `make check-floorplan`, `make xcheck` | floorplan and scan rules on the placed tile, four-state reset check |
 | `make early` | `signoff run --early` on the placed tile and the synthesized top |
-| `make ci` | everything above; this is what `.ci/run` calls |
-| `make signoff` | the whole sign-off run at both levels |
+| `make ci` | test, mutants, early, check-floorplan and scan-shift; this is what `.ci/run` calls |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff` at both levels and the project's own scripts |
+| `make handoff` | copies the integration files into `build/handoff` |
 
 `build/` holds every result and is rebuilt from the committed files. A stage is
-redone only when the content of its inputs changes.
+redone only when the content of its inputs changes. Runs repeat exactly at a
+fixed `FLOW_THREADS` (8 for every recorded run).
