@@ -351,3 +351,31 @@ weakly or not at all.
 - The interrupt and status windows of section 1.4 are wider than the
   datasheet's three cycles of lag, and a design that is slower within them
   passes.
+
+7 Checks beside the testbench
+=============================
+
+The checks that the sign-off command does not make are the project's own.
+Each was seen to fail on a bad input, as its run record states. The table
+lists them.
+
+==============================  ====================================================  ================================
+Check                           What it covers                                        Record
+==============================  ====================================================  ================================
+``scripts/xcheck.sh``           Four-state reset in Icarus, no control output         Section 6
+                                unknown after reset
+``scripts/scan_shift.sh``       Trace and 0011 flush of the tile's four chains         ``runs/scan_shift_tile.rst``
+``scripts/scan_shift_top.sh``   Trace and flush of the top's five chains through      ``runs/scan_shift_top.rst``
+                                all twelve tiles (Verilator, two-state)
+``scripts/layout_report.tcl``   Utilization, Vt share, channels, clock latency, skew  ``runs/own_reports.rst``
+                                and clock-pin slew, one corner a session
+``scripts/regfile_report.tcl``  Register file area share and read and write slack     ``runs/own_reports.rst``
+                                at SS
+``scripts/flat_timing.tcl``     Both levels' netlists and SPEF in sta, SS and FF,     ``runs/own_reports.rst``
+                                both modes
+==============================  ====================================================  ================================
+
+The top's scan flush is two-state, so an unknown value at the top is seen
+only as a net with two drivers. In shift mode the flat timing leaves
+``test_mode`` free, because OpenSTA passes no rising edge through a clock
+gate whose test enable is held high.

@@ -50,7 +50,7 @@ T17    tile    detailed route        --      --     -20.6        --            -
 T18    tile    ECO 1                 --      --     +0.3         0             +5.2       --    0    --         tile_route_first.rst
 T19    tile    ECO 2                 --      --     -107.5       -7.326        -37.1      --    0    --         tile_route_first.rst
 T20    tile    ECO 3 (stopped)       --      --     --           --            --         --    --   --         tile_route_first.rst
-T21    tile    ECO 4                 --      --     -5.2         -0.006        +7.9       --    0    --         tile_route_first.rst
+T21    tile    ECO 4                 74,522  54.4%  -5.2         -0.006        +7.9       --    0    8,317      tile_route_first.rst
 T22    tile    touch-up 1            --      --     -69.1        --            +8.0       --    0    --         tile_route_first.rst
 P1     top     netlist (unreadable)  --      --     --           --            --         n/r   n/r  --         top_synth_blackbox.rst
 P2     top     scan stitch (failed)  --      --     --           --            --         n/r   n/r  --         top_place_chains.rst

@@ -2,9 +2,9 @@
 .. tile_route_first.rst : first detailed route and ECOs of the tile
 .. ===========================================================================
 
-========================================
+=========================================
 First detailed route and ECOs of the tile
-========================================
+=========================================
 
 1 Route
 =======

@@ -294,6 +294,13 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in
+# shift the gated registers would have no clock. test_mode is left free
+# here instead, which times both of its values.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports test_mode]
+}
+
 if {$parasitics eq "spef"} {
     read_spef $spef
     puts ""

@@ -22,10 +22,10 @@ name  = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.v"]
 
 [[inserted]]
-ports  = ["scan_in*", "scan_out*", "g_tile[0].u_tile/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 hold   = { scan_en = 0, test_mode = 0 }
 stage  = "layout"
-reason = "scan flops, chains and lockup latches are added after synthesis; the first tile's chain inputs follow the top's own segment"
+reason = "scan flops, chains and lockup latches are added after synthesis"
 
 # Chains 0 to 3 leave the top's segment for the first tile, and chain 4
 # leaves the top, through a latch open while the clock is low.
