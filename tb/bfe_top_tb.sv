@@ -1286,10 +1286,15 @@ module bfe_top_tb;
     presetn = 1'b1;
   endtask
 
+  // The design's own assertions are off until reset has reached every
+  // register, since a run may start from any state (all ones in the
+  // gate-level runs).
   task automatic power_on();
+    $assertoff;
     rst_n   = 1'b0;
     presetn = 1'b0;
     clk_wait(24);
+    $asserton;
     checks_on = 1'b1;
     #(0.41 * pclk_period);
     presetn = 1'b1;

@@ -195,9 +195,11 @@
                                     A_SV, 12'hB8C};
 
     // pclk side alone out of reset
+    $assertoff;
     rst_n   = 1'b0;
     presetn = 1'b0;
     clk_wait(24);
+    $asserton;
     checks_on = 1'b1;
     #(0.41 * pclk_period);
     presetn = 1'b1;

@@ -74,12 +74,12 @@ module bfe_regfile (
 
             assign contents[32*e+31:32*e] = {im, re};
 
-            // The sequencer never writes one half from two ports. Unknown
-            // enables, and any enables before the tile's reset, are ignored.
+            // The sequencer never writes one half from two ports; unknown
+            // enables before reset are not reported.
             wire collision = ((hit_re & (hit_re - 4'd1)) != 4'd0) | ((hit_im & (hit_im - 4'd1)) != 4'd0);
 
             always @(posedge clk) begin
-                assert (bfe_tile.reset !== 1'b0 || collision !== 1'b1)
+                assert (collision !== 1'b1)
                     else $error("two writes to one half of entry %0d", e);
             end
         end

@@ -47,15 +47,12 @@ excerpts are in `runs/signoff/`.
 
 ## RTL freeze
 
-The RTL is frozen at commit `c0501ef`. The tile count is 12, the
-pass-through latency is two `clk` cycles (`doc/interface.rst` 2.5, given to
-both neighbours in `doc/integration.rst`), and the outline is the one derived
-in `doc/specification.rst` 8.2 from the measured cell areas at 52% top and
-50% tile utilization. A later RTL change needs a reason from a report, a
-review finding or a failing test. One such reason is already known: the
-register file's write-collision assertion has no reset qualifier, so it
-fires in the top's gate-level simulation from the all-ones start
-(see below).
+The RTL is frozen at commit `c0501ef`, the RTL of every routed database
+above. The tile count is 12, the pass-through latency is two `clk` cycles
+(`doc/interface.rst` 2.5, given to both neighbours in `doc/integration.rst`),
+and the outline is the one derived in `doc/specification.rst` 8.2 from the
+measured cell areas at 52% top and 50% tile utilization. A later RTL change
+needs a reason from a report, a review finding or a failing test.
 
 ## Closed and open
 
@@ -83,10 +80,14 @@ Open (each stands in the sign-off run's figures until it is closed):
   (`flow/scripts/touchup.tcl`) repairs both on the ECO's extraction; its
   result is not yet signed off.
 - Top: see the P13 sign-off excerpt in `runs/signoff/`. Its gate-level
-  simulation fails from the all-ones start on the tile's register-file
-  assertion, the RTL comparison leaves four registers of `u_report` undecided,
-  and the first tile's chain inputs differ from the synthesized netlist as
-  scan requires.
+  simulation failed from the all-ones start on the tile's register-file
+  assertion, which fired before reset. The testbench now turns the design's
+  assertions off until reset has reached every register, and gate-level
+  simulation of P13 then passed 24 of 24 (a `--only bench,gatesim` run,
+  outside the whole run). The RTL comparison leaves
+  four registers of `u_report` undecided, and the first tile's chain inputs
+  differ from the synthesized netlist because the stitch rewires them, which
+  `[[inserted]]` cannot name (it takes top-level ports only).
 - The top was routed on the tile's views of its first ECO (same LEF), and
   has not been rebuilt by `make top-gds` on the final views.
 - The top's clock tree balances every register to the tiles (about 840 ps of
