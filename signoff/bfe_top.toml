@@ -41,6 +41,64 @@ names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "a
           "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "registers are word aligned, so the two low address bits are not decoded, and no writable field lies above bit 15"
 
+# Crossings between clk and pclk (doc/top.rst 5)
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.busy_launch", "u_cdc.read_acknowledge", "u_cdc.read_request", "u_cdc.shadow_valid", "u_cdc.sv_owned_launch",
+          "u_cdc.u_cfg.acknowledge", "u_cdc.u_cfg.request", "u_cdc.u_cmd.acknowledge", "u_cdc.u_cmd.request",
+          "u_cdc.u_event.acknowledge", "u_cdc.u_event.request", "u_h_in.drop"]
+reason = "handshake requests and acknowledges, status bits and the drop flag, each through a bfe_sync2"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_ctrl.u_core_sync.first_stage_n"]
+modes  = ["func"]
+reason = "core reset pin, synchronized for assertion and release by bfe_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_reset_ctrl.u_apb_sync.first_stage_n"]
+modes  = ["func"]
+reason = "APB reset pin, synchronized for assertion and release by bfe_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_ctrl.u_apb_sync.second_stage_n", "u_reset_ctrl.u_core_sync.second_stage_n"]
+modes  = ["func"]
+reason = "each domain's synchronized reset reaches the other domain only through a bfe_sync2 (APB reset indicator, CORE_RESET status)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.u_cfg.dst_data"]
+to     = ["u_cdc.shadow_nb", "u_cdc.shadow_sweeps", "u_cdc.shadow_threshold"]
+reason = "CTRL and THRESHOLD held in the pclk domain, loaded into the shadow when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.address_hold"]
+to     = ["u_cdc.core_address"]
+reason = "core-domain read address held while its synchronized request is up"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.u_cmd.dst_data"]
+to     = ["u_cdc.cmd_pulse"]
+reason = "CMD bits held in the pclk domain, taken when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.u_event.dst_data"]
+to     = ["u_apb_regs.irq_status"]
+reason = "event bits held in the clk domain, taken when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.error_hold", "u_cdc.read_data"]
+to     = ["u_apb_regs.apb_prdata", "u_apb_regs.apb_pslverr"]
+reason = "core-domain read data and error held with the acknowledge, read once the synchronized acknowledge is seen"
+
 # Modes
 [[mode]]
 name = "func"

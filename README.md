@@ -14,13 +14,18 @@ synthesis and the project's own Tcl stages after it.
 The design is **not signed off**. Both levels are routed to GDS at full size
 and have had a whole `signoff` run. The tile's run (T21) passed 24 checks and
 failed three: setup by 5.2 ps on 2 endpoints, slew on 12 pins (335.6 ps against
-320) and the missing run record. The top's run (P13) is listed below with its
-misses. RTL freeze is declared below.
+320) and the missing run record. The top's run (P13, a trial build on the
+tile's first-ECO views) had passed lock, size, design, bench, coverage,
+mutants, placement, grid and power, and failed structure, equiv, gatesim, rtl
+and crossings, when this README was written; its timing and DRC were still
+running (`runs/signoff/bfe_top_P13.txt`, `runs/top_route_trial.rst`). Every
+miss stands in `signoff/pending`. RTL freeze is declared below.
 
 ## Targets and results
 
-Figures come from commit `c0501ef` and later, at the runs named, which are
-recorded in `runs/README.rst` and `runs/tile_route_first.rst`. Sign-off
+Figures come from commit `c0501ef` and later (the README's own commit for
+the newest), at the runs named, which are recorded in `runs/README.rst`,
+`runs/tile_route_first.rst` and `runs/top_route_trial.rst`. Sign-off
 excerpts are in `runs/signoff/`.
 
 | Target | Specification | Measured | Source |
@@ -38,7 +43,8 @@ excerpts are in `runs/signoff/`.
 | Placed cells | about 396,000 | 71,523 a tile placed, 874,516 in total | runs T15, P12 |
 | Outline | 1.1:1, 52% top, 50% tile | 654.912 x 596.160 um, tile 146.880 x 108.540 um | `doc/specification.rst` 8.2 |
 | Channels between tiles | at most 12 um | 9.94 to 10.37 um | `scripts/layout_report.tcl` |
-| Register file | share and slack reported | 29.7% of tile cell area; read +94 ps, write -2.5 ps at global route (T14) | `scripts/regfile_report.tcl` |
+| Register file | share and slack reported | 29.8% of tile cell area; read +73.6 ps, write -5.2 ps at SS (T21) | `scripts/regfile_report.tcl` |
+| Tile utilization, SLVT | 50% at start, at most 25% SLVT | 54.4% routed, 1.9% SLVT (T21) | `scripts/layout_report.tcl` |
 | Bench on RTL | every run passes | 12 of 12 | `signoff` bench |
 | Coverage | 90% lines and branches | 100% and 99.5% | `signoff` coverage |
 | Mutants | 85% and 70% | pass at both levels | `signoff` mutants |
@@ -79,7 +85,9 @@ Open (each stands in the sign-off run's figures until it is closed):
 - Tile: setup -5.2 ps and 12 slew pins (run T21). A touch-up stage
   (`flow/scripts/touchup.tcl`) repairs both on the ECO's extraction; its
   result is not yet signed off.
-- Top: see the P13 sign-off excerpt in `runs/signoff/`. Its gate-level
+- Top: the P13 sign-off excerpt in `runs/signoff/`. Its structure misses
+  (lockup latches, unread APB bits) are now listed under `[[allow]]` and
+  pass alone; its crossings now have `[[crossing]]` entries, not yet judged. Its gate-level
   simulation failed from the all-ones start on the tile's register-file
   assertion, which fired before reset. The testbench now turns the design's
   assertions off until reset has reached every register, and gate-level
