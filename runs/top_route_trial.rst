@@ -40,7 +40,10 @@ whole-level route moved slack away from what the repair had seen.
 ==========
 
 ``signoff run signoff/bfe_top.toml -D top_build=build/top_trial`` was run
-on P13 with the configuration of commit ``c0501ef``. The excerpt is
+on P13 with the configuration of commit ``c0501ef``. The out-of-memory
+killer stopped it after about 76 minutes, when signoff's own process held
+36 GB beside a tile flow run, so slack, clocks, electrical, DRC, LVS and
+drop were not judged. A top run needs the machine to itself. The excerpt is
 ``runs/signoff/bfe_top_P13.txt``. Three findings were acted on at once:
 
 - ``structure`` listed the five lockup latches and 18 unread APB inputs

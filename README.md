@@ -17,8 +17,10 @@ failed three: setup by 5.2 ps on 2 endpoints, slew on 12 pins (335.6 ps against
 320) and the missing run record. The top's run (P13, a trial build on the
 tile's first-ECO views) had passed lock, size, design, bench, coverage,
 mutants, placement, grid and power, and failed structure, equiv, gatesim, rtl
-and crossings, when this README was written; its timing and DRC were still
-running (`runs/signoff/bfe_top_P13.txt`, `runs/top_route_trial.rst`). Every
+and crossings, when the out-of-memory killer stopped it after 76 minutes
+(signoff's process at 36 GB beside a tile flow run), so its timing, DRC and
+LVS were not judged (`runs/signoff/bfe_top_P13.txt`,
+`runs/top_route_trial.rst`). Every
 miss stands in `signoff/pending`. RTL freeze is declared below.
 
 ## Targets and results
