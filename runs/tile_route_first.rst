@@ -77,19 +77,38 @@ T18         sizing and hold, touched nets       +0.3 ps      +5.2 ps     0 viola
 T19         all cures, touched and neighbours   -107.5 ps    -37.1 ps    0 violations
 T20         global-route estimates              stopped      stopped     --
 T21         sizing only, whole tile again       -5.2 ps      +7.9 ps     0 violations
+T22         touch-up with slew buffers          -69.1 ps     +8.0 ps     0 violations
+T23         touch-up, sizing for setup          +3.6 ps      +7.9 ps     0 violations
 ==========  ==================================  ===========  ==========  ============
 
-3 Sign-off of T21
-=================
+3 Sign-off and touch-up
+=======================
 
 ``signoff run signoff/bfe_tile.toml`` on T21 passed every check but three:
 ``slack`` (2 of 7,030 endpoints at SS, -5.2 ps worst), ``electrical`` (12
 pins over 320 ps at SS, 335.6 ps worst) and ``record`` (no recorded figures
 yet). DRC, LVS, static drop, power, gate-level simulation, equivalence,
 crossings, coverage and mutants passed, as did ``clocks`` and
-``structure``. A touch-up stage (``flow/scripts/touchup.tcl``) repairs the
-last slew and setup misses on T21's extraction and routes only the touched
-nets.
+``structure`` (``runs/signoff/bfe_tile_T21.txt``).
+
+A touch-up stage (``flow/scripts/touchup.tcl``) then repairs on T21's
+extraction and routes only the touched nets. Its first version (T22) also
+repaired slew with buffers, timed the new buffers' nets as ideal and ended
+at -69.1 ps. The second (T23) sizes only: 17 cells, 40 nets routed again,
++3.6 ps setup and +7.9 ps hold after extraction. Sign-off of T23 passed
+slack, and only the 12 slew pins and the record stayed open
+(``runs/signoff/bfe_tile_T23.txt``). The worst slew pins hang on port
+flops (SDFHx1) that drive about 100 um of wire::
+
+    Driver pins
+     ld_data_q[40]$_DFF_P_/QN output (SDFHx1_ASAP7_75t_L) (22, 2)
+    Load pins
+     _1172_/A input (INVx1_ASAP7_75t_L) 0.44-0.60 (119, 3)
+
+The third version (T24) makes every driver over 305 ps one size stronger
+(31 of 33 drivers), and lets the incremental global route leave a cell
+over capacity for the detailed router, since its first run stopped there
+(GRT-0116).
 
 4 Not checked
 =============

@@ -1,5 +1,5 @@
 # ============================================================================
-# touchup.tcl : last setup repair on the ECO's routed database
+# touchup.tcl : last sizing repair on the ECO's routed database
 # ============================================================================
 #
 # Reads 7_eco.odb with its extraction 7_eco.spef and writes 7_touchup.odb.
@@ -44,12 +44,45 @@ foreach inst [$block getInsts] {
 # Repair
 # ----------------------------------------------------------------------------
 # Setup is repaired by sizing and Vt alone, so that the nets keep their
-# extracted parasitics. Slew is not repaired here: a first run that did so
-# timed the new buffers' nets as ideal and ended at -69.1 ps once extracted.
+# extracted parasitics. Slew is not repaired with buffers here: a first run
+# that did so timed the new buffers' nets as ideal and ended at -69.1 ps
+# once extracted.
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 5.0 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
     -max_utilization [expr {100 * $utilization_max}]
+# Slew misses on the extracted wires are mended by a stronger driver of
+# the same function, which keeps the net as extracted. The limit is taken
+# 15 ps tighter for the search, since a driver sized here loads its own
+# input a little more.
+set_max_transition 305.0 [current_design]
+for {set round 0} {$round < 3} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+305\.00\s+\S+\s+-\S+ \(VIOLATED\)} $text] {
+        foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    set resized 0
+    foreach name [dict keys $drivers] {
+        set master [get_property [get_cells $name] ref_name]
+        foreach {from to} {x1_ x2_ x2_ x3_ x3_ x4_ x1p5_ x2_ x4_ x6_ x4f_ x6f_ x6f_ x8f_} {
+            set stronger [string map [list $from $to] $master]
+            if {$stronger ne $master && [llength [get_lib_cells -quiet */$stronger]]} {
+                replace_cell $name $stronger
+                incr resized
+                break
+            }
+        }
+    }
+    puts "slew round $round: [dict size $drivers] drivers over 305 ps, $resized made stronger"
+    if {$resized == 0} break
+}
+set_max_transition 320.0 [current_design]
+
 set slvt [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt
 repair_timing -hold -hold_margin 5.0 -max_utilization [expr {100 * $utilization_max}]
@@ -90,7 +123,9 @@ foreach net [dict values $touched] {
     }
 }
 puts "touch-up cells: [llength $changed], nets routed again: [dict size $touched]"
-global_route -end_incremental
+# The few rerouted nets may leave a global-route cell over capacity, which
+# the detailed router then clears.
+global_route -end_incremental -allow_congestion
 
 detailed_route -output_drc $build/7_touchup.drc.rpt -verbose 1
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -11,6 +11,12 @@ module name (output reg QN, input D, input SE, input SI, input CLK);        \
   always @(posedge CLK) QN <= ~(SE ? SI : D);                               \
 endmodule
 
+// Plain flops of the reset synchronizers, which stay off the chains
+`define BFE_FLOP(name)                                                      \
+module name (output reg QN, input D, input CLK);                            \
+  always @(posedge CLK) QN <= ~D;                                           \
+endmodule
+
 // Both latches are open while CLK is low
 `define BFE_LATCH(name)                                                     \
 module name (output reg Q, input D, input CLK);                             \
@@ -37,6 +43,11 @@ endmodule
 `BFE_SCAN_FLOP(SDFHx2_ASAP7_75t_SL)
 `BFE_SCAN_FLOP(SDFHx3_ASAP7_75t_SL)
 `BFE_SCAN_FLOP(SDFHx4_ASAP7_75t_SL)
+
+// Reset synchronizer flops
+`BFE_FLOP(DFFHQNx1_ASAP7_75t_R)
+`BFE_FLOP(DFFHQNx2_ASAP7_75t_R)
+`BFE_FLOP(DFFHQNx3_ASAP7_75t_R)
 
 // Lockup latches
 `BFE_LATCH(DLLx1_ASAP7_75t_R)
