@@ -53,6 +53,7 @@ T20    tile    ECO 3 (stopped)       --      --     --           --            -
 T21    tile    ECO 4                 74,522  54.4%  -5.2         -0.006        +7.9       --    0    8,317      tile_route_first.rst
 T22    tile    touch-up 1            --      --     -69.1        --            +8.0       --    0    --         tile_route_first.rst
 T23    tile    touch-up 2            --      --     +3.6         0             +7.9       --    0    8,317      tile_route_first.rst
+T24    tile    touch-up 3            --      --     +3.6         0             +7.6       --    0    8,317      tile_route_first.rst
 P1     top     netlist (unreadable)  --      --     --           --            --         n/r   n/r  --         top_synth_blackbox.rst
 P2     top     scan stitch (failed)  --      --     --           --            --         n/r   n/r  --         top_place_chains.rst
 P3     top     placed                13,777  52.4%  -1,735.6     -2,495.0      -962.0     n/r   n/r  3,748      top_place_tile_view.rst

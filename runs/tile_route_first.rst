@@ -79,6 +79,7 @@ T20         global-route estimates              stopped      stopped     --
 T21         sizing only, whole tile again       -5.2 ps      +7.9 ps     0 violations
 T22         touch-up with slew buffers          -69.1 ps     +8.0 ps     0 violations
 T23         touch-up, sizing for setup          +3.6 ps      +7.9 ps     0 violations
+T24         touch-up, sizing, setup and slew    +3.6 ps      +7.6 ps     0 violations
 ==========  ==================================  ===========  ==========  ============
 
 3 Sign-off and touch-up
@@ -108,7 +109,9 @@ flops (SDFHx1) that drive about 100 um of wire::
 The third version (T24) makes every driver over 305 ps one size stronger
 (31 of 33 drivers), and lets the incremental global route leave a cell
 over capacity for the detailed router, since its first run stopped there
-(GRT-0116).
+(GRT-0116). T24 ended at +3.6 ps setup and +7.6 ps hold, and its whole
+sign-off run with ``--record`` gave SIGNOFF PASS, 26 checks passed
+(``runs/signoff/bfe_tile_T24.txt``).
 
 4 Not checked
 =============
