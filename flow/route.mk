@@ -99,8 +99,10 @@ top-touchup: top-eco
 top-final: top-touchup
 	@STAGE_SETTINGS="$(VERSIONS)" \
 	$(STAGE) $(TOP)/8_final.stamp $(TOP)/8_final.spef \
-	    $(TOP)/7_touchup.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) flow/bfe_top/settings.tcl flow/scripts/final.tcl -- \
-	    env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/8_final.log flow/scripts/final.tcl
+	    $(TOP)/7_touchup.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) flow/bfe_top/settings.tcl flow/scripts/final.tcl \
+	    flow/scripts/top_fill.tcl -- \
+	    sh -c 'env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/8_final.log flow/scripts/final.tcl && \
+	        env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/8_fill.log flow/scripts/top_fill.tcl'
 
 top-gds: top-final tile-gds
 	@STAGE_SETTINGS="$(VERSIONS)" \
