@@ -67,6 +67,7 @@ P10    top     placed                17,590  52.6%  -255.9       -2.8          -
 P11    top     placed                17,281  52.6%  0.0          0             -208.3     n/r   n/r  4,387      top_place_twelve_tiles.rst
 P12    top     placed                16,242  52.6%  0.0          0             -202.5     n/r   n/r  3,830      top_place_twelve_tiles.rst
 P13    top     final (trial)         --      --     -49.3        -0.269        -19.7      0     0    --         top_cts_first.rst
+P14    top     final, signoff run    24,005  52.6%  +12.6        0             -6.0       0     0    3,710      top_route_make.rst
 =====  ======  ====================  ======  =====  ===========  ============  =========  ====  ===  =========  ===============================
 
 The RTL changed between runs (the tile between T3 and T7, the top before
@@ -78,45 +79,28 @@ check_floorplan_bad_input.rst.
 2 Current state
 ===============
 
-Both levels meet the placement goal (worst setup slack no worse than
--50 ps at SS). The current placed runs are T8 and P12, made with 12 tiles at
-commit a05a202 and later, and the tile's current routed run is T14.
+The tile's current run is T24, which passed a whole sign-off run
+(``runs/signoff/bfe_tile_T24.txt``): 74.5 thousand cells, 8,317 um2 of cell
+area, 54.4% utilization and 1.9% of its cells in SLVT, with setup met by
+3.6 ps and hold by 7.6 ps. Its ECO path is recorded in
+tile_route_first.rst.
 
-The tile (T8) has 71,528 placed cells (8,085 um2 of cell area) in a core of
-15,395 um2 at 1.36:1, and 52.5% utilization once placed, with 0.7% of its
-cells in SLVT. The register file holds 30.4% of the tile's cell area. Its
-worst read path has 167.1 ps of slack and its worst write path 6.8 ps
-(``build/bfe_tile/4_place.modules.rpt``). Placement takes about 150 s on 8
-threads.
+The top's current run is P14, the first built by ``make top-gds`` on the
+views of T24 (top_route_make.rst). It is routed to GDS with no router
+violation, and its whole sign-off run passed DRC, LVS, drop, routing and
+power (163.1 mW). The run fails on hold (-6.0 ps at FF), on the port
+registers' clock skew (111.5 ps at SS against 50 ps) and on the slew at 13
+clock pins (98.0 ps at TT against 60 ps). Setup is met by 12.6 ps. From
+make's floorplan to GDS the top took 102 minutes on 8 threads, and its
+whole sign-off run took 58 minutes.
 
-The top (P12) holds 12 tiles four wide and three high and 16,242 cells of its
-own. Its core is 379,698 um2 at 52.6% with the tiles and SRAMs counted. It
-meets timing with no cell in SLVT. Placement takes about 4 minutes on 8
-threads.
-
-The tile's clock tree (T10) meets setup and hold at SS and FF on placement
-estimates, with 73,626 cells (8,286 um2, 53.8%) and a register insertion
-delay of 234 to 306 ps at SS. The tree stage takes about 140 s on 8 threads.
-At global route (T14) the tile routes without overflow. After repair on the
-routed parasitics its worst setup slack is -2.5 ps at SS, hold is met by
-10 ps or more at both corners and no pin is over the slew limit, with
-74,367 cells (8,355 um2, 54.3%). The routing stage takes about 9 minutes.
-The records are tile_cts_clock_gates.rst and tile_grt_first.rst.
-
-The pictures ``bfe_tile_place.png`` and ``bfe_top_place.png`` show the two
-placed levels.
+The pictures ``bfe_tile_place.png``, ``bfe_top_place.png`` and
+``bfe_top_route.png`` show the placed levels and the routed top.
 
 3 Not checked
 =============
 
-The top has no clock tree yet, so its skew, insertion delay and hold are
-not judged. The tile's views are still written from the stock tree of the
-view session, with which the tile's shortest period is 1,213 ps on T8's
-placement. The cause is the register file's 32 clock gates, whose enables
-lose the gates' early clock, and it is traced in tile_cts_clock_gates.rst. The tile's own tree still spreads its gated
-branches by about 150 ps at SS once routed, which repair covers, and the
-tile has not been detail-routed. The top's drain capture and tile status
-registers are timed with the tile's latency as an ideal latency, which the
-clock stage must build. The power grids were built but their drop was not analyzed.
-pdngen removed some M5 to M6 vias of the top's grid next to the tile array
-(PDN-0195), which the grid check after placement has not yet looked at.
+The hold, skew and slew misses of P14 have not been repaired, and no
+closure run has followed it. Figures that rest on the SRAMs' typical-only
+views are estimates. The DRC of the top drew 792 of its 3,960 windows, as
+signoff chooses them.

@@ -250,7 +250,24 @@ annotated::
 The flat figures of section 2.3 were taken on a copy of the netlist with
 the four buffers removed.
 
-4 Not checked
+4 Runs on P14
+=============
+
+The layout report and flat timing were run on P14 with T24. In mode shift
+the top's layout report failed all three corners::
+
+    FAIL  clock: 1154 clock pins on the network of clk get no rising edge, such as u_bcast.base_data[0]$_DFF_P_/CLK
+
+and flat timing failed on 13,824 unconstrained endpoints inside the tiles.
+Leaving ``test_mode`` free had not been enough, since the top's clock gates
+take SE from ``scan_en`` too. Both scripts now leave ``scan_en`` and
+``test_mode`` free in shift, which times the paths of both modes at the
+shift clock, with no paths timed from the two pins, since they are static
+while a mode runs. A first try without that false path left every SE pin
+unconstrained in the flat run. The shift sessions were then run again (excerpts
+``runs/signoff/layout_P14.txt``, ``flat_*_shift.txt``).
+
+5 Not checked
 =============
 
 No script has run on a routed and extracted database. The set of drivers
@@ -263,8 +280,10 @@ failure.
 
 The SDC's mean clock arrival is taken over every register in the flat run,
 the tiles' included (the runs above chose a tile flop for ``clk``), so port
-paths are timed there against a later reference than at sign-off, which
-judges them. ``check_setup`` items at the top's own level are counted and
+paths are timed there against another reference than at sign-off, which
+judges them. On P14 at SS the flat run's reference arrives at 614.9 ps and
+sign-off's at 691.9 ps, so the flat run's hold figure on input ports
+(-30.0 ps in func) is pessimistic by up to the difference. ``check_setup`` items at the top's own level are counted and
 not failed, since sign-off judges them on the top. In mode func these are
 ``rst_n`` and ``presetn`` without an input delay and seven unconstrained
 endpoints. Only the whole design's TNS is given, not that of each path
@@ -272,7 +291,6 @@ group.
 
 Insertion delay is the late arrival of the rising edge, with the 5%
 derate. The slew of the clock ports themselves comes from the driving
-cell and is not listed. The clock gates' missing rising edge in mode shift
-and the two drivers on each tile ``scan_out`` port were found by these
+cell and is not listed. The two drivers on each tile ``scan_out`` port were found by these
 runs and are not fixed. The SRAM views are typical only, so every figure
 that rests on them is an estimate.

@@ -295,10 +295,13 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in
-# shift the gated registers would have no clock. test_mode is left free
-# here instead, which times both of its values.
+# shift the gated registers would have no clock. The top's gates take SE
+# from scan_en as well as test_mode, so both are left free here, which times
+# every path of both modes at the shift clock. Both pins stay static while
+# a mode runs, so paths from them are not timed.
 if {$mode eq "shift"} {
-    unset_case_analysis [get_ports test_mode]
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set_false_path -from [get_ports {scan_en test_mode}]
 }
 
 if {$parasitics eq "spef"} {
