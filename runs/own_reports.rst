@@ -262,8 +262,9 @@ and flat timing failed on 13,824 unconstrained endpoints inside the tiles.
 Leaving ``test_mode`` free had not been enough, since the top's clock gates
 take SE from ``scan_en`` too. Both scripts now leave ``scan_en`` and
 ``test_mode`` free in shift, which times the paths of both modes at the
-shift clock, with no paths timed from the two pins, since they are static
-while a mode runs. A first try without that false path left every SE pin
+shift clock. The two pins get an input delay and no hold check, since
+they are static while a mode runs. A first try that only freed them, and a
+second that also excluded every path from them, left every SE pin
 unconstrained in the flat run. The shift sessions were then run again (excerpts
 ``runs/signoff/layout_P14.txt``, ``flat_*_shift.txt``).
 
@@ -281,9 +282,10 @@ failure.
 The SDC's mean clock arrival is taken over every register in the flat run,
 the tiles' included (the runs above chose a tile flop for ``clk``), so port
 paths are timed there against another reference than at sign-off, which
-judges them. On P14 at SS the flat run's reference arrives at 614.9 ps and
-sign-off's at 691.9 ps, so the flat run's hold figure on input ports
-(-30.0 ps in func) is pessimistic by up to the difference. ``check_setup`` items at the top's own level are counted and
+judges them. On P14 at SS the flat run's reference arrives at 614.9 ps in
+func and 590.5 ps in shift, and sign-off's at 691.9 ps in func, so the flat
+run's hold figures on input ports (-30.0 ps in func, -54.4 ps in shift) are
+pessimistic by up to the difference. ``check_setup`` items at the top's own level are counted and
 not failed, since sign-off judges them on the top. In mode func these are
 ``rst_n`` and ``presetn`` without an input delay and seven unconstrained
 endpoints. Only the whole design's TNS is given, not that of each path

@@ -178,10 +178,12 @@ set_propagated_clock [all_clocks]
 # shift the gated registers would have no clock. The top's gates take SE
 # from scan_en as well as test_mode, so both are left free here, which times
 # every path of both modes at the shift clock. Both pins stay static while
-# a mode runs, so paths from them are not timed.
+# a mode runs. They get an input delay so that the SE pins count as timed,
+# and no hold check, since they never change next to a clock edge.
 if {$mode eq "shift"} {
     unset_case_analysis [get_ports {scan_en test_mode}]
-    set_false_path -from [get_ports {scan_en test_mode}]
+    set_input_delay 0 -clock clk [get_ports {scan_en test_mode}]
+    set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
 puts [format "%-14s %d s" constrained [expr {[clock seconds] - $start}]]
 

@@ -11,25 +11,26 @@ synthesis and the project's own Tcl stages after it.
 
 ![Routed top level: 12 tiles above the SRAM strip](runs/bfe_top_route.png)
 
-The design is **not signed off**. Both levels are routed to GDS at full size
-and have had whole `signoff` runs. The tile's latest layout (T24, after a
-sizing touch-up) gave **SIGNOFF PASS** for `bfe_tile` (26 checks passed,
-recorded in `runs/signoff.csv`, excerpt `runs/signoff/bfe_tile_T24.txt`). The top's run (P13, a trial build on the
-tile's first-ECO views) had passed lock, size, design, bench, coverage,
-mutants, placement, grid and power, and failed structure, equiv, gatesim, rtl
-and crossings, when the out-of-memory killer stopped it after 76 minutes
-(signoff's process at 36 GB beside a tile flow run), so its timing, DRC and
-LVS were not judged (`runs/signoff/bfe_top_P13.txt`,
-`runs/top_route_trial.rst`). The structure, gatesim and crossings misses
-have since been mended and pass in runs of those checks alone. Every miss
-stands in `signoff/pending`. RTL freeze is declared below.
+The design is **not signed off**. Both levels are built by `make` from
+their RTL to GDS at full size and have had whole `signoff` runs. The tile
+(T24) gave **SIGNOFF PASS** (26 checks, recorded in `runs/signoff.csv`,
+excerpt `runs/signoff/bfe_tile_T24.txt`). The top (P14, built by
+`make top-gds` on the tile's final views) gave **SIGNOFF FAIL**. It passed
+25 checks, DRC, LVS, static drop, routing and levels among them, and failed
+slack (hold -6.0 ps at FF) and clocks (port-register skew 111.5 ps at SS
+against 50 ps, clock-pin slew 98.0 ps at TT against 60 ps). Equivalence
+and the RTL comparison stay open on a fault of the command (`tool:` rows)
+and four undecided registers (`runs/signoff/bfe_top_P14.txt`,
+`runs/top_route_make.rst`). Every miss stands in `signoff/pending`. RTL
+freeze is declared below.
 
 ## Targets and results
 
-Figures come from commit `c0501ef` and later (the README's own commit for
-the newest), at the runs named, which are recorded in `runs/README.rst`,
-`runs/tile_route_first.rst` and `runs/top_route_trial.rst`. Sign-off
-excerpts are in `runs/signoff/`.
+Figures come from the RTL of commit `c0501ef`, the flow of commit
+`2f84ab7` (the top's decap fill) and the report scripts of this README's
+own commit, at the runs named, which are
+recorded in `runs/README.rst`, `runs/tile_route_first.rst` and
+`runs/top_route_make.rst`. Sign-off excerpts are in `runs/signoff/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -42,10 +43,16 @@ excerpts are in `runs/signoff/`.
 | Tile clock-pin slew | 60 ps at TT | met | `signoff` clocks, run T24 |
 | Tile DRC, LVS, routing | clean | pass (ASAP7: layout traced to cell pins) | `signoff` drc, lvs, routing, run T24 |
 | Tile static drop | 1% of the supply | pass | `signoff` ir, run T24 |
-| Flat timing, func | met at SS and FF | SS setup -110.2 ps (tile-to-tile scan links), hold -13.7 ps at SS and -39.9 ps at FF (top to tile) | `scripts/flat_timing.tcl` on P13 and T23 |
-| Top | whole sign-off | see "Closed and open" | `signoff` on P13 |
+| Flat timing | met at SS and FF, both modes | setup met (func +6.7 ps at SS); register-to-register hold +1.0 ps at SS and **-6.0 ps** at FF (the top's own misses); input ports -30.0 ps (func) and -54.4 ps (shift) at SS against another reference than sign-off's | `scripts/flat_timing.tcl` on P14 and T24 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (slack, clocks; equiv and rtl open) | `signoff run signoff/bfe_top.toml`, run P14 |
+| Top setup at 1.0 GHz | met at SS, 5% OCV, 30 ps | met (+12.6 ps) | `signoff` slack, run P14 |
+| Top hold | met at SS, TT and FF | **-6.0 ps** at FF, -5.7 ps at TT (6 to 8 endpoints) | `signoff` slack, run P14 |
+| Top port-register skew | 50 ps | **111.5 ps** at SS, 73.2 ps at TT, 52.5 ps at FF | `signoff` clocks, run P14 |
+| Top clock-pin slew | 60 ps at TT | **98.0 ps** (13 of 3,090 pins) | `signoff` clocks, run P14 |
+| Top DRC, LVS, routing, drop | clean, 2% drop | pass | `signoff` drc, lvs, routing, ir, run P14 |
+| Top power | reported | 163.1 mW (TT, workload) | `signoff` power, run P14 |
 | Tile count | 12 to 16 | 12 | `doc/specification.rst` 8.1 |
-| Placed cells | about 396,000 | 71,523 a tile placed, 874,516 in total | runs T15, P12 |
+| Placed cells | about 396,000 | 74,522 a tile and 24,005 at the top once routed, 918,269 in total | runs T24, P14 |
 | Outline | 1.1:1, 52% top, 50% tile | 654.912 x 596.160 um, tile 146.880 x 108.540 um | `doc/specification.rst` 8.2 |
 | Channels between tiles | at most 12 um | 9.94 to 10.37 um | `scripts/layout_report.tcl` |
 | Register file | share and slack reported | 29.8% of tile cell area; read +75.4 ps, write +7.5 ps at SS (T24) | `scripts/regfile_report.tcl` |
@@ -54,7 +61,7 @@ excerpts are in `runs/signoff/`.
 | Coverage | 90% lines and branches | 100% and 99.5% | `signoff` coverage |
 | Mutants | 85% and 70% | pass at both levels | `signoff` mutants |
 | Four-state reset | no unknown control output | pass | `scripts/xcheck.sh` |
-| Scan shift | every chain flushes | tile 4 chains, top 5 chains through all 12 tiles, pass on the final databases | `scripts/scan_shift_top.sh`, `runs/signoff/scan_final.txt` |
+| Scan shift | every chain flushes | tile 4 chains, top 5 chains through all 12 tiles, pass on the final databases (T24, P14) | `scripts/scan_shift_top.sh`, `runs/signoff/scan_final.txt` |
 
 ## RTL freeze
 
@@ -76,9 +83,11 @@ Closed:
 - Tile signed off (T24): clock tree, global and detailed route, ECO, touch-up, hand-off
   views (LEF, Liberty at SS, TT and FF, each in a session of its own from an
   SDC without a driving cell), netlist and SPEF (`make tile-gds tile-views`).
-- Top stage scripts to GDS with the tile as a macro, including its own clock
-  tree (`make top-gds`), run stage by stage on the trial build P13; a build by
-  make itself is still open.
+- Top built by `make top-gds` on the tile's final views (P14): its own clock
+  tree, global and detailed route with no overflow or router violation,
+  ECO, touch-up, final files, decap fill and GDS with the tiles merged. Its
+  whole `signoff` run passed DRC, LVS, drop, routing, levels and 20 other
+  checks.
 - Scan at both levels with lockup latches, synchronizer pairs kept
   together and reset synchronizers off the chains, flushed through every
   chain at both levels.
@@ -88,28 +97,34 @@ Closed:
   on a bad input (`runs/own_reports.rst`).
 
 Open (each stands in `signoff/pending` until it is closed):
-- Top: the whole run on a top built by `make top-gds` on the final tile views.
-  The routed top P13 is a trial build on the tile's first-ECO views (same
-  LEF), made with the committed stage scripts of the day outside make, and
-  its whole run was cut short by the out-of-memory killer. A top run needs
-  the machine to itself.
-- Top: the first tile's four `scan_in` pins differ from the synthesized
-  netlist and the RTL because the stitch rewires them, which `[[inserted]]`
-  cannot name (it takes top-level ports only), and the RTL comparison leaves
-  four registers of `u_report.busy_count` undecided.
-- Flat timing (func) misses setup at SS by 110.2 ps on the tile-to-tile scan
-  links, half-cycle paths through the lockup latches that are not functional
-  with `scan_en` at 0. Their false path (`constraints/bfe_top.func.sdc`) was
-  added after that run and is not yet judged. Hold misses by 13.7 ps at SS
-  and 39.9 ps at FF on top-to-tile paths (`u_bcast`, `u_drain` into tile
-  input flops), since P13 was repaired against the tile's first-ECO views.
-  Inside the tiles, hold is 3 to 5 ps worse flat than alone
-  (`runs/signoff/flat_SS_func.txt`, `flat_FF_func.txt`). Shift mode was not
-  run.
+- Top hold: -6.0 ps at FF and -5.7 ps at TT, worst on the SI pin of
+  `u_drain.capture_valid`, the rest within 1.7 ps. The touch-up judged hold
+  on a SPEF in which it could not read the nets of the ECO's split clock
+  leaves (STA-1652), which are named like their buffers.
+- Top clocks: the port registers spread up to 111.5 ps from their mean
+  arrival at SS (limit 50 ps), a spread that the tree stage already leaves
+  (123.9 ps at SS after the tree), and 13 clock pins of `u_drain` and one
+  SRAM reach 98.0 ps of slew at TT (limit 60 ps) behind a leaf that the ECO
+  split into too few groups.
+- Top equivalence: the first tile's four `scan_in` pins differ from the
+  synthesized netlist and the RTL because the stitch rewires them, which
+  `[[inserted]]` cannot name (it takes top-level ports only, retried with
+  signoff 1.6d). These rows start with `tool:`, and the scan flush through
+  every chain stands in. The RTL comparison leaves four registers of
+  `u_report.busy_count` undecided.
+- Flat timing (P14 with T24, `runs/signoff/flat_*.txt`) fails on hold in
+  both modes. Between registers it finds the top's own misses (-6.0 ps at
+  FF) and nothing worse; tile-boundary paths have 12.2 ps or more. Its
+  input-port paths miss by up to 54.4 ps at SS because the flat run refers
+  the port delays to the mean clock arrival over every register, the tiles'
+  included (590.5 to 614.9 ps at SS), where sign-off, which passes them,
+  refers them to the port registers' mean (691.9 ps in func). Setup is met
+  in both modes.
 - The top's clock tree balances every register to the tiles (about 840 ps of
   insertion at SS) instead of the plan's early branch (R6 in
   `doc/design_review.rst`, `runs/top_cts_first.rst`).
-- CI took 35 minutes at 4 threads at the last rehearsal (aim 20).
+- CI passed in 1,479 s at the last landing, against an aim of 20 minutes.
+  Mutant runs now use every core.
 
 ## Tools
 
