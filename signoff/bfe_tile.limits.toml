@@ -27,3 +27,9 @@ top_supply_layer = "M5"
 [[goal]]
 figure = "tone_cycles"
 value  = "bench_tone_cycles"
+
+# Outline at RTL freeze: 146.880 x 108.540 um, the core at 50% utilization
+# of the frozen RTL's synthesized cell area
+[[goal]]
+figure = "die_area_um2"
+max    = 15943

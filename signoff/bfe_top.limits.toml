@@ -75,3 +75,9 @@ macro_mw.fakeram7_128x64 = 1.0
 [[goal]]
 figure = "bench_report_cycles"
 max    = 14000
+
+# Outline at RTL freeze: 654.912 x 596.160 um, the core at 52% utilization
+# with the tiles and SRAMs counted, about 1.1:1
+[[goal]]
+figure = "die_area_um2"
+max    = 390433

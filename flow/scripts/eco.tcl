@@ -155,7 +155,10 @@ dict for {name slew} $leaves {
     foreach entry $groups {
         lassign $entry group centre_x centre_y
         set copy_name ${name}_split$copy_index
-        set copy_net [odb::dbNet_create $block $copy_name]
+        # A net named like an instance makes its SPEF nodes read as that
+        # instance's pins (STA-1652): the touch-up would then time the
+        # copy's sinks without their wires.
+        set copy_net [odb::dbNet_create $block ${copy_name}_net]
         $copy_net setSigType CLOCK
         set copy [odb::dbInst_create $block [$leaf getMaster] $copy_name]
         [$copy findITerm A] connect $input

@@ -3,13 +3,14 @@
 # ============================================================================
 #
 # Reads 7_eco.odb with its extraction 7_eco.spef and writes 7_touchup.odb.
+# It times SS, TT and FF, the corners at which sign-off judges the level.
 # Only the nets of new and resized cells are routed again, so that every
 # other net keeps the wires that were extracted.
 
 source flow/scripts/setup.tcl
 source flow/scripts/corners.tcl
 read_db $build/7_eco.odb
-set corners {SS FF}
+set corners {SS TT FF}
 read_corners $corners
 if {$level eq "bfe_top"} {
     read_macro_corners $corners
@@ -143,3 +144,7 @@ foreach corner $corners {
     read_spef -corner $corner $build/7_touchup.spef
 }
 puts [format "after: setup %.1f ps, hold %.1f ps" [worst_of max] [worst_of min]]
+foreach corner $corners {
+    puts [format "after at %s: setup %.1f ps, hold %.1f ps" $corner \
+        [worst_slack $corner max] [worst_slack $corner min]]
+}
