@@ -279,17 +279,12 @@ the placed top's clocks propagated it passed 15 GB, and the driver limits
 every session to ``REPORT_MEMORY_GB`` (15), so such a run ends as a
 failure.
 
-The SDC's mean clock arrival is taken over every register in the flat run,
-the tiles' included (the runs above chose a tile flop for ``clk``), so port
-paths are timed there against another reference than at sign-off, which
-judges them. On P14 at SS the flat run's reference arrives at 614.9 ps in
-func and 590.5 ps in shift, and sign-off's at 691.9 ps in func, so the flat
-run's hold figures on input ports (-30.0 ps in func, -54.4 ps in shift) are
-pessimistic by up to the difference. ``check_setup`` items at the top's own level are counted and
-not failed, since sign-off judges them on the top. In mode func these are
-``rst_n`` and ``presetn`` without an input delay and seven unconstrained
-endpoints. Only the whole design's TNS is given, not that of each path
-group.
+Up to P14 the flat run took the SDC's mean clock arrival over every
+register, the tiles' included, and counted ``check_setup`` items at the
+top's own level without failing them. The script now refers the ports to
+the top's own registers, as sign-off does, and gives each such item a
+reason that it confirms on the netlist (``runs/flat_timing_s8.rst``). Only
+the whole design's TNS is given, not that of each path group.
 
 Insertion delay is the late arrival of the rising edge, with the 5%
 derate. The slew of the clock ports themselves comes from the driving

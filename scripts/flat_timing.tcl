@@ -61,7 +61,10 @@ foreach vt {LVT SLVT RVT} {
         $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 # The SRAMs have one typical view for every corner, which the SDC derates.
-lappend libraries $nldm/fakeram_256x128.lib $nldm/fakeram7_128x64.lib
+set macros {fakeram_256x128 fakeram7_128x64}
+foreach macro $macros {
+    lappend libraries $nldm/$macro.lib
+}
 
 foreach path [concat $libraries [list $top_netlist $tile_netlist $top_spef $tile_spef $top_sdc $tile_sdc]] {
     if {![file readable $path]} {
@@ -162,31 +165,20 @@ if {$failures} {
     finish
 }
 puts [format "%-14s %s" tiles [join $tiles " "]]
-
-# ----------------------------------------------------------------------------
-# Constraints and parasitics
-# ----------------------------------------------------------------------------
-# The SDC names only the top's ports and clocks and the SRAMs' cells, so it
-# reads the same on the flat netlist. Its mean clock arrival is taken over
-# every register here, the tiles' included (see runs/own_reports.rst).
 puts [format "%-14s %d s" linked [expr {[clock seconds] - $start}]]
-set ::clock_tree_built 1
-read_sdc $top_sdc
-set_propagated_clock [all_clocks]
 
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in
-# shift the gated registers would have no clock. The top's gates take SE
-# from scan_en as well as test_mode, so both are left free here, which times
-# every path of both modes at the shift clock. Both pins stay static while
-# a mode runs. They get an input delay so that the SE pins count as timed,
-# and no hold check, since they never change next to a clock edge.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    set_input_delay 0 -clock clk [get_ports {scan_en test_mode}]
-    set_false_path -hold -from [get_ports {scan_en test_mode}]
+proc inside_tile {name} {
+    foreach tile $::tiles {
+        if {[string first "$tile/" $name] == 0} {
+            return 1
+        }
+    }
+    return 0
 }
-puts [format "%-14s %d s" constrained [expr {[clock seconds] - $start}]]
 
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
 # The tile's SPEF is split in two. Nets on a tile port continue in the
 # top's SPEF, so they are read whole. The others are reduced as they are
 # read, which the delay calculator does in any case, to hold twelve tiles
@@ -253,6 +245,121 @@ if {$failures} {
 }
 
 # ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The SDC refers the ports to the register nearest the mean clock arrival
+# over the register clock pins that all_registers returns. Sign-off times
+# the top with the tiles and SRAMs as macros, so while the SDC is read
+# all_registers returns the top's own registers only. The choice can't be
+# changed later, since an input delay with a reference pin can't be
+# replaced, so the parasitics are read before the SDC.
+set register_count [dict create top 0 tile 0 macro 0]
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+    set found [::sta::all_registers_flat {*}$args]
+    if {"-clock_pins" ni $args} {
+        return $found
+    }
+    set kept {}
+    set counts [dict create top 0 tile 0 macro 0]
+    foreach pin $found {
+        if {[inside_tile [get_full_name $pin]]} {
+            dict incr counts tile
+        } elseif {[get_property [get_cells -of_objects $pin] ref_name] in $::macros} {
+            dict incr counts macro
+        } else {
+            dict incr counts top
+            lappend kept $pin
+        }
+    }
+    set ::register_count $counts
+    return $kept
+}
+
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in
+# shift the gated registers would have no clock, in the mean arrival too.
+# The top's gates take SE from scan_en as well as test_mode, so the SDC's
+# case values on both are left out, which times every path of both modes
+# at the shift clock.
+set free_ports [expr {$mode eq "shift" ? {scan_en test_mode} : {}}]
+rename ::sta::set_case_analysis_cmd ::sta::set_case_analysis_sdc
+proc ::sta::set_case_analysis_cmd {pin value} {
+    if {[get_full_name $pin] ni $::free_ports} {
+        ::sta::set_case_analysis_sdc $pin $value
+    }
+}
+
+set ::clock_tree_built 1
+set sdc_error [catch {read_sdc $top_sdc} message]
+if {$sdc_error} {
+    fail "constraints: $top_sdc stops with: $message"
+}
+set means [dict create]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {[catch {mean_clock_arrival $name} mean]} {
+        fail "reference: no mean arrival for $name ($mean)"
+        set mean 0.0
+    }
+    dict set means $name $mean
+}
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
+rename ::sta::set_case_analysis_cmd {}
+rename ::sta::set_case_analysis_sdc ::sta::set_case_analysis_cmd
+if {$sdc_error} {
+    finish
+}
+
+puts [format "%-14s %d clock pins of the top's own, %d in tiles and %d of SRAMs left out" registers \
+    [dict get $register_count top] [dict get $register_count tile] [dict get $register_count macro]]
+if {![dict size $means]} {
+    fail "reference: $top_sdc defines no clock"
+}
+foreach name [dict keys $means] {
+    set chosen [array names ::clock_arrival::chosen "$name,*"]
+    if {[llength $chosen] != 1} {
+        fail "reference: [llength $chosen] registers of the top's own chosen for $name, expected 1"
+        continue
+    }
+    set pin $::clock_arrival::chosen([lindex $chosen 0])
+    set label [get_full_name $pin]
+    set mean [dict get $means $name]
+    if {[catch {expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}} arrival]} {
+        fail "reference: no arrival of $name at $label ($arrival)"
+        continue
+    }
+    puts [format "%-14s %s at %s, %.1f ps, mean %.1f ps" reference $name $label $arrival $mean]
+    if {[inside_tile $label]} {
+        fail "reference: $label for $name lies inside a tile"
+    }
+    if {$mean <= 0.0} {
+        fail "reference: the mean arrival of $name is $mean ps"
+    }
+}
+if {$failures} {
+    finish
+}
+set_propagated_clock [all_clocks]
+
+# scan_en and test_mode stay static while a mode runs. They get an input
+# delay so that the SE pins count as timed, and no hold check, since they
+# never change next to a clock edge.
+if {[llength $free_ports]} {
+    set_input_delay 0 -clock clk [get_ports $free_ports]
+    set_false_path -hold -from [get_ports $free_ports]
+}
+
+# The SDC's set_load comes after the SPEF, and a port load is timed wrongly
+# until its net is read again.
+set top_ports $prefix.top_ports.spef
+lassign [split_spef $top_spef $top_ports /dev/null] - top_port_nets
+read_spef $top_ports
+file delete $top_ports
+puts [format "%-14s %d nets on ports read again" "top SPEF" $top_port_nets]
+puts [format "%-14s %d s" constrained [expr {[clock seconds] - $start}]]
+
+# ----------------------------------------------------------------------------
 # Path groups
 # ----------------------------------------------------------------------------
 # A path crosses the tile boundary when it passes a data pin of a tile
@@ -284,23 +391,78 @@ foreach cell [all_registers -cells] {
 sta::find_timing
 puts [format "%-14s %d s" timed [expr {[clock seconds] - $start}]]
 
-# Items inside a tile can only come from reading the SDC flat, and fail.
-# Unconstrained endpoints and ports without an input delay at the top's own
-# level are counted only, as sign-off judges them on the top.
-proc inside_tile {name} {
-    foreach tile $::tiles {
-        if {[string first "$tile/" $name] == 0} {
-            return 1
+# The input port behind a chain of buffers and inverters, if any.
+proc driving_port {pin} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            return ""
         }
+        foreach port [get_ports -quiet -of_objects $net] {
+            if {[get_property $port direction] eq "input"} {
+                return [get_full_name $port]
+            }
+        }
+        set driver ""
+        foreach other [get_pins -quiet -of_objects $net] {
+            if {[get_property $other direction] eq "output"} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inputs {}
+        set outputs 0
+        foreach other [get_pins -of_objects [get_cells -of_objects $driver]] {
+            switch [get_property $other direction] {
+                input  { lappend inputs $other }
+                output { incr outputs }
+            }
+        }
+        if {[llength $inputs] != 1 || $outputs != 1} {
+            return ""
+        }
+        set pin [lindex $inputs 0]
     }
-    return 0
+    return ""
+}
+
+# Every item at the top's own level needs one of these reasons. The SDC
+# bounds rst_n and presetn by set_max_delay alone and gives them no input
+# delay, so the first stage of each reset synchronizer, which only they
+# drive, has no timed path. In func the SDC takes scan_in out by a false
+# path, which leaves the head of every chain untimed, and shift times it.
+proc item_reason {topic item} {
+    if {[string match "*missing set_input_delay" $topic]} {
+        if {$item in {rst_n presetn}} {
+            return "asynchronous reset, bounded by set_max_delay alone"
+        }
+        return ""
+    }
+    if {![string match "unconstrained endpoint*" $topic]} {
+        return ""
+    }
+    set pin [sta::find_pin $item]
+    if {$pin eq "" || $pin eq "NULL"} {
+        return ""
+    }
+    set port [driving_port $pin]
+    if {$port in {rst_n presetn}} {
+        return "reset synchronizer input, driven by $port alone"
+    }
+    if {$::mode eq "func" && [string match {scan_in\[*\]} $port]} {
+        return "chain head, driven by $port alone, a false path in func"
+    }
+    return ""
 }
 
 sta::redirect_string_begin
 check_setup -verbose
 set unclean [sta::redirect_string_end]
-set top_items 0
+set top_items {}
 set tile_items {}
+set unexplained {}
 set topic ""
 foreach line [split $unclean \n] {
     if {[regexp {^Warning: There (?:are|is) \d+ (.*?)\.?$} $line -> topic]} {
@@ -313,25 +475,25 @@ foreach line [split $unclean \n] {
     if {$item eq ""} continue
     if {[inside_tile $item]} {
         lappend tile_items "$topic, $item"
+        continue
+    }
+    set reason [item_reason $topic $item]
+    if {$reason eq ""} {
+        lappend unexplained "$topic, $item"
     } else {
-        incr top_items
+        lappend top_items [list $item $reason]
     }
 }
-puts [format "%-14s %d items at the top's own level, %d inside tiles" check_setup $top_items [llength $tile_items]]
-foreach item [lrange $tile_items 0 9] {
+puts [format "%-14s %d items at the top's own level with a reason, %d without, %d inside tiles" check_setup \
+    [llength $top_items] [llength $unexplained] [llength $tile_items]]
+foreach found $top_items {
+    puts [format "  %-50s %s" {*}$found]
+}
+foreach item [lrange [concat $unexplained $tile_items] 0 9] {
     fail "constraints: $item"
 }
-if {[llength $tile_items] > 10} {
-    fail "constraints: [expr {[llength $tile_items] - 10}] more check_setup items inside tiles"
-}
-
-# The port budgets count from the register that at_mean_arrival chose.
-# Flat, its mean holds the tiles' registers too.
-if {[array exists ::clock_arrival::chosen]} {
-    foreach key [lsort [array names ::clock_arrival::chosen]] {
-        lassign [split $key ,] clock pin
-        puts [format "%-14s %s at %s" reference $clock $pin]
-    }
+if {[llength $unexplained] + [llength $tile_items] > 10} {
+    fail "constraints: [expr {[llength $unexplained] + [llength $tile_items] - 10}] more check_setup items"
 }
 
 # ----------------------------------------------------------------------------
@@ -344,7 +506,9 @@ set hold_tns  [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 set all_cells [all_registers -cells]
 set groups [list \
     "register to register" [list -from $all_cells -to $all_cells] \
-    "crossing a tile boundary" [list -through $boundary]]
+    "crossing a tile boundary" [list -through $boundary] \
+    "from input ports" [list -from [all_inputs -no_clocks]] \
+    "to output ports" [list -to [all_outputs]]]
 foreach tile $tiles {
     set cells [expr {[dict exists $registers $tile] ? [dict get $registers $tile] : {}}]
     if {![llength $cells]} {
