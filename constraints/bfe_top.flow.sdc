@@ -42,5 +42,13 @@ set_output_delay {*}$apb_clock -min    0.0 $apb_outputs
 # to the shift mode.
 set_input_delay  {*}$core_clock -min 0.0 $core_scan_in
 set_output_delay {*}$core_clock -min 0.0 $core_scan_out
+
+# Each tile's chain ends in its own lockup latch, so a tile's scan_out
+# changes after the falling edge and the link to the top's first flop of the
+# chain, 300 to 400 um away in the south strip, has half a period. The link
+# is live only while scan_en is 1, in shift at 100 MHz, where sign-off's
+# shift mode times it, so its setup check at the functional clock is left
+# out here.
+set_false_path -setup -through [get_pins {g_tile*/scan_out*}]
 set_input_delay  {*}$apb_clock  -min 0.0 $apb_scan_in
 set_output_delay {*}$apb_clock  -min 0.0 $apb_scan_out

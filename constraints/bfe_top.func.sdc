@@ -71,9 +71,11 @@ set_output_delay {*}$apb_clock -min    0.0 $apb_scan_out
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to   [get_ports {scan_out[*]}]
 
-# The chain links into each tile reach only SI pins, and every scan flop
-# takes D while scan_en is held at 0 (each SE pin is driven from the scan_en
-# port alone, as scripts/scan_shift_top.sh traces). These half-cycle links
-# through the lockup latches change no register in this mode, and the shift
-# mode times them.
+# The chain links into each tile, and from the last tile to the top's first
+# flop of each chain, reach only SI pins, and every scan flop takes D while
+# scan_en is held at 0 (each SE pin is driven from the scan_en port alone, as
+# scripts/scan_shift_top.sh traces). These half-cycle links, launched by
+# each tile's own lockup latch, change no register in this mode, and the
+# shift mode times them.
 set_false_path -setup -through [get_pins {g_tile*/scan_in*}]
+set_false_path -setup -through [get_pins {g_tile*/scan_out*}]

@@ -76,7 +76,10 @@ Bench runs are named by their plusargs in ``designs/bfe_top.json``.
        every top register balanced to the tiles' registers, since the
        strip's own branch needs 560 to 610 ps at SS across the 650 um strip
        and the step to the interface cost over 8,900 hold buffers
-       (``runs/top_cts_first.rst``).
+       (``runs/top_cts_first.rst``). From P15 the port registers and the
+       SRAM clock pins have taps of their own, balanced at the array's
+       latency with no step, because sign-off centres the port registers
+       on the mean over every register (``runs/top_clock_P15.rst``).
      - ``make top-cts``, ``scripts/layout_report.tcl`` (latency and skew),
        signoff clocks check, ``scripts/flat_timing.tcl``
    * - R7

@@ -369,8 +369,8 @@ the next sounding whose first beat is accepted after STATUS.CFG_SYNCED reads
 
 With test_mode high the reset synchronizers are bypassed, so that rst_n and
 presetn act directly, and every clock gate is open. With scan_en high the
-scan chains shift. Chains 0 to 3 run on clk through the top's own flops and
-then through chain 0 to 3 of every tile in turn. Chain 4 runs on pclk.
+scan chains shift. Chains 0 to 3 run on clk through chain 0 to 3 of every
+tile in turn and then through the top's own flops. Chain 4 runs on pclk.
 
 7 Tile interface
 ================

@@ -472,6 +472,7 @@ u_report.u_port_gate               ``rpt_valid``, ``rpt_data``,  66    ``rpt_rea
 =================================  ============================  ====  ==============================
 
 Scan chains 0 to 3 are wired in the RTL from ``scan_in`` through each tile in
-order of k to ``scan_out``. The top's own ``clk`` flip-flops are stitched in
-front of tile 0 after synthesis. Chain 4 holds the ``pclk`` flip-flops and is
+order of k to ``scan_out``. The top's own ``clk`` flip-flops are stitched
+after synthesis between the last tile and ``scan_out``, so that every tile
+pin keeps the connection of the RTL. Chain 4 holds the ``pclk`` flip-flops and is
 stitched after synthesis, so ``scan_out[4]`` is tied low in the RTL.

@@ -54,6 +54,7 @@ T21    tile    ECO 4                 74,522  54.4%  -5.2         -0.006        +
 T22    tile    touch-up 1            --      --     -69.1        --            +8.0       --    0    --         tile_route_first.rst
 T23    tile    touch-up 2            --      --     +3.6         0             +7.9       --    0    8,317      tile_route_first.rst
 T24    tile    touch-up 3            --      --     +3.6         0             +7.6       --    0    8,317      tile_route_first.rst
+T25    tile    final, signoff run    74,522  54.4%  +3.6         0             +7.6       --    0    8,317      top_hold_P15.rst
 P1     top     netlist (unreadable)  --      --     --           --            --         n/r   n/r  --         top_synth_blackbox.rst
 P2     top     scan stitch (failed)  --      --     --           --            --         n/r   n/r  --         top_place_chains.rst
 P3     top     placed                13,777  52.4%  -1,735.6     -2,495.0      -962.0     n/r   n/r  3,748      top_place_tile_view.rst
@@ -68,6 +69,7 @@ P11    top     placed                17,281  52.6%  0.0          0             -
 P12    top     placed                16,242  52.6%  0.0          0             -202.5     n/r   n/r  3,830      top_place_twelve_tiles.rst
 P13    top     final (trial)         --      --     -49.3        -0.269        -19.7      0     0    --         top_cts_first.rst
 P14    top     final, signoff run    24,005  52.6%  +12.6        0             -6.0       0     0    3,710      top_route_make.rst
+P15    top     final, signoff run    25,408  --     +58.6        0             +5.9       0     0    3,852      top_clock_P15.rst
 =====  ======  ====================  ======  =====  ===========  ============  =========  ====  ===  =========  ===============================
 
 The RTL changed between runs (the tile between T3 and T7, the top before
@@ -85,14 +87,19 @@ area, 54.4% utilization and 1.9% of its cells in SLVT, with setup met by
 3.6 ps and hold by 7.6 ps. Its ECO path is recorded in
 tile_route_first.rst.
 
-The top's current run is P14, the first built by ``make top-gds`` on the
-views of T24 (top_route_make.rst). It is routed to GDS with no router
-violation, and its whole sign-off run passed DRC, LVS, drop, routing and
-power (163.1 mW). The run fails on hold (-6.0 ps at FF), on the port
-registers' clock skew (111.5 ps at SS against 50 ps) and on the slew at 13
-clock pins (98.0 ps at TT against 60 ps). Setup is met by 12.6 ps. From
-make's floorplan to GDS the top took 102 minutes on 8 threads, and its
-whole sign-off run took 58 minutes.
+The tile was built again from its ECO as T25 after the ECO's naming fix,
+and came out as the same files as T24 (``top_hold_P15.rst``). It passed a
+whole sign-off run again.
+
+The top's current run is P15, built by ``make top-gds`` on the views of
+T25 with the port-register and SRAM taps, the tree-stage leaf split and the
+new chain order (``top_clock_P15.rst``, ``top_scan_stitch_P15.rst``). Its
+whole sign-off run passed 27 checks, hold, port-register skew (44.9 ps at
+SS) and clock-pin slew (48.5 ps at TT) among them, and failed electrical
+on one output port's slew and crossings on the chain heads, for which the
+configuration gained an entry after the run (``top_hold_P15.rst``). Setup
+is met by 58.6 ps. From make's placement to GDS the top took 91 minutes on
+8 threads, and its whole sign-off run took 75 minutes, most of it DRC.
 
 The pictures ``bfe_tile_place.png``, ``bfe_top_place.png`` and
 ``bfe_top_route.png`` show the placed levels and the routed top.
@@ -100,7 +107,7 @@ The pictures ``bfe_tile_place.png``, ``bfe_top_place.png`` and
 3 Not checked
 =============
 
-The hold, skew and slew misses of P14 have not been repaired, and no
-closure run has followed it. Figures that rest on the SRAMs' typical-only
+P15's port slew miss is addressed in P16, which is P15 with the touch-up
+run again. Figures that rest on the SRAMs' typical-only
 views are estimates. The DRC of the top drew 792 of its 3,960 windows, as
 signoff chooses them.

@@ -433,6 +433,8 @@ proc driving_port {pin} {
 # delay, so the first stage of each reset synchronizer, which only they
 # drive, has no timed path. In func the SDC takes scan_in out by a false
 # path, which leaves the head of every chain untimed, and shift times it.
+# Chains 0 to 3 start inside the first tile, so their heads are the only
+# items accepted there.
 proc item_reason {topic item} {
     if {[string match "*missing set_input_delay" $topic]} {
         if {$item in {rst_n presetn}} {
@@ -448,6 +450,14 @@ proc item_reason {topic item} {
         return ""
     }
     set port [driving_port $pin]
+    if {$port eq ""} {
+        # Inside a tile the driver lies across its ports, so the endpoint's
+        # only start point stands in for the chain of buffers.
+        set starts [lmap start [all_fanin -to $pin -startpoints_only -flat] {get_full_name $start}]
+        if {[llength $starts] == 1} {
+            set port [lindex $starts 0]
+        }
+    }
     if {$port in {rst_n presetn}} {
         return "reset synchronizer input, driven by $port alone"
     }
@@ -473,11 +483,11 @@ foreach line [split $unclean \n] {
     }
     set item [string trim $line]
     if {$item eq ""} continue
-    if {[inside_tile $item]} {
+    set reason [item_reason $topic $item]
+    if {[inside_tile $item] && ![string match "chain head*" $reason]} {
         lappend tile_items "$topic, $item"
         continue
     }
-    set reason [item_reason $topic $item]
     if {$reason eq ""} {
         lappend unexplained "$topic, $item"
     } else {

@@ -27,12 +27,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are added after synthesis"
 
-# Chains 0 to 3 leave the top's segment for the first tile, and chain 4
+# Chains 0 to 3 enter the top's segment from the last tile, and chain 4
 # leaves the top, through a latch open while the clock is low.
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "scan lockup latches at the ends of the top's chain segments, transparent while the clock is low"
+reason = "scan lockup latches between the last tile and the top's chain segments, and at the end of the pclk chain, transparent while the clock is low"
 
 [[allow]]
 what   = "unread_input"
@@ -40,6 +40,17 @@ names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "a
           "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
           "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "registers are word aligned, so the two low address bits are not decoded, and no writable field lies above bit 15"
+
+# Chains 0 to 3 enter the first tile straight from scan_in, as the RTL
+# connects them. In func scan_in has a false path, and inside the tile it
+# reaches only SI pins of scan flops, which take D while scan_en is held
+# at 0.
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["g_tile[*].u_tile.scan_in"]
+modes  = ["func"]
+reason = "scan chain heads: scan_in reaches only the first tile's SI pins, unused while scan_en is 0; shift times them"
 
 # Crossings between clk and pclk (doc/top.rst 5)
 [[crossing]]

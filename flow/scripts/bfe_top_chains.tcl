@@ -2,10 +2,13 @@
 # bfe_top_chains.tcl : five scan chains of the top
 # ============================================================================
 
-# Chains 0 to 3 take the top's clk flops, split by location, and then enter
-# the same chain of the first tile through a lockup latch. The tiles are
-# already chained one to the next in the netlist. Chain 4 takes the pclk
-# flops.
+# Chains 0 to 3 run through the tiles, which are chained one to the next in
+# the netlist, and then through the top's clk flops, split by location, to
+# the port through a lockup latch. The tile's own chain ends in a lockup
+# latch, so its scan_out changes after the falling edge and the top's first
+# flop needs none. Chain 4 takes the pclk flops. Each latch sits beside its
+# chain's last flop, on that flop's clock leaf, since its output has half a
+# shift period to the port.
 set block [ord::get_db_block]
 set clock_net [port_net clk]
 set apb_clock_net [port_net pclk]
@@ -20,18 +23,31 @@ proc registers_of {clock} {
     }]
 }
 
-# The tile pin that takes chain i from the top: the load of the scan_in port
-# that is a tile's scan_in pin. Detach it, so that the top's segment comes
-# in between.
-proc first_tile_pin {chain} {
-    set port_net [port_net "scan_in\[$chain\]"]
-    foreach iterm [$port_net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] eq "scan_in\[$chain\]"} {
-            $iterm disconnect
-            return $iterm
+# The tile pin that ends chain i inside the array: the scan_out[i] pin of
+# the one tile whose chain i reaches no other tile. The port is taken off
+# its net, so that the top's segment comes in between and every tile pin
+# keeps the connection that the RTL gives it.
+proc last_tile_net {chain} {
+    set pin "scan_out\[$chain\]"
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set onward 0
+        foreach load [[$iterm getNet] getITerms] {
+            if {[[[$load getInst] getMaster] isBlock] && [$load isInputSignal]} {
+                set onward 1
+            }
+        }
+        if {!$onward} {
+            lappend found $iterm
         }
     }
-    error "scan_in\[$chain\] reaches no tile's scan_in\[$chain\]"
+    if {[llength $found] != 1} {
+        error "chain $chain: [llength $found] tiles end it, expected one"
+    }
+    return [lindex $found 0]
 }
 
 set core_flops [registers_of clk]
@@ -40,18 +56,18 @@ set core_pairs [synchronizer_pairs $core_flops]
 set apb_pairs  [synchronizer_pairs $apb_flops]
 set strips [split_by_x [without_second_stages $core_flops $core_pairs] 4]
 for {set chain 0} {$chain < 4} {incr chain} {
-    set tile_pin [first_tile_pin $chain]
-    set end [odb::dbNet_create $block "scan_top_to_tile_$chain"]
-    $tile_pin connect $end
+    set end [free_output "scan_out\[$chain\]" scan_chain_end_$chain]
+    set tile_pin [last_tile_net $chain]
     set order [insert_second_stages [u_order [lindex $strips $chain] [expr {4 * $row_height}]] $core_pairs]
-    set length [stitch_chain $order [port_net "scan_in\[$chain\]"] $end $clock_net "scan_lockup_$chain" {*}[pin_centre $tile_pin]]
-    puts "scan chain $chain: $length top flops, then the tiles"
+    set length [stitch_chain $order [$tile_pin getNet] $end $clock_net "scan_lockup_$chain" \
+        {*}[lrange [lindex $order end] 1 2]]
+    puts "scan chain $chain: the tiles, then $length top flops"
 }
 
 set order [insert_second_stages [u_order [without_second_stages $apb_flops $apb_pairs] [expr {4 * $row_height}]] $apb_pairs]
 set end [free_output "scan_out\[4\]" scan_chain_end_4]
 set length [stitch_chain $order [port_net "scan_in\[4\]"] $end $apb_clock_net scan_lockup_4 \
-    {*}[pin_centre [$block findBTerm "scan_out\[4\]"]]]
+    {*}[lrange [lindex $order end] 1 2]]
 puts "scan chain 4: $length pclk flops"
 
 set total [llength [scan_flops]]

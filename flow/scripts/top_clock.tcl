@@ -298,10 +298,18 @@ proc report_clock_groups {file corners} {
             }
         }
         puts $channel [format "%-28s %9.1f ps" "interface minus tile regs" [expr {[dict get $means interface] - [dict get $means inside]}]]
-        puts $channel [format "%-28s %9.1f ps" "port regs minus clk mean" \
-            [expr {[dict get $means port] - [mean [clock_arrivals [dict get $groups all] $corner]]}]]
+        set clock_mean [mean [clock_arrivals [dict get $groups all] $corner]]
+        puts $channel [format "%-28s %9.1f ps" "port regs minus clk mean" [expr {[dict get $means port] - $clock_mean}]]
+        set widest [tcl::mathfunc::max {*}[lmap time [clock_arrivals [dict get $groups port] $corner] {
+            expr {abs($time - $clock_mean)}
+        }]]
+        puts $channel [format "%-28s %9.1f ps" "port regs, widest from mean" $widest]
         puts $channel ""
     }
+    set slews [lmap pin [all_registers -clock_pins] {get_property $pin slew_max}]
+    set over [llength [lmap slew $slews {expr {$slew > 60.0 ? $slew : [continue]}}]]
+    puts $channel [format "clock pin slew, worst corner: %.1f ps at most, %d of %d pins over 60 ps" \
+        [tcl::mathfunc::max {*}$slews] $over [llength $slews]]
     close $channel
     puts [exec cat $file]
 }
@@ -391,16 +399,17 @@ proc sinks_below {net} {
     return $found
 }
 
-# Clock pins of registers and blocks by instance name, as the timer names them.
+# Clock pins of registers, tiles and SRAMs by instance name, as the timer
+# names them.
 proc map_clock_pins {} {
-    global clock_pins tile_master
+    global clock_pins
     set clock_pins [dict create]
     foreach pin [all_registers -clock_pins] {
         dict set clock_pins [[[sta::sta_to_db_pin $pin] getInst] getName] $pin
     }
     foreach cell [get_cells *] {
         set inst [sta::sta_to_db_inst $cell]
-        if {[[$inst getMaster] getName] eq $tile_master} {
+        if {[[$inst getMaster] isBlock]} {
             dict set clock_pins [$inst getName] [get_pins -of_objects $cell -filter "lib_pin_name == clk"]
         }
     }
@@ -420,20 +429,40 @@ proc latest_tap {taps corners} {
     return $latest
 }
 
-# Delay buffers in front of each tap until its mean arrival is within half a
-# buffer of the target, both taken as the mean over the corners of a dict
-# of targets by corner. The delay cells shrink faster from SS to FF than the
-# wires and the tiles do, so a tree balanced at one corner is off at the
-# other, and the mean splits the difference. A tap already later than the
-# target is left.
-proc balance_taps {taps targets cell name} {
-    set step 18.0
+# Delay buffers in front of each tap, as many as bring its mean arrival
+# nearest the target at every corner, the largest weighted miss over the
+# corners being the one that counts. A delay buffer adds about 27 ps at SS
+# and 16 ps at FF, a ratio that the wires and the tiles do not share, so a
+# tap that needs many of them can be balanced at one corner only. The early
+# branch is weighted to SS, where its spread is widest, since the port
+# registers are held to the mean arrival within the same 50 ps at every
+# corner. A tap already later than the target is left.
+set delay_steps {SS 27.3 TT 19.0 FF 15.7}
+
+proc delay_count {lags {weights {}}} {
+    global delay_steps
+    set best 0
+    set best_miss ""
+    for {set count 0} {$count <= 40} {incr count} {
+        set miss [tcl::mathfunc::max {*}[lmap {corner lag} $lags {
+            expr {([dict exists $weights $corner] ? [dict get $weights $corner] : 1.0)
+                  * abs($lag - $count * [dict get $delay_steps $corner])}
+        }]]
+        if {$best_miss eq "" || $miss < $best_miss} {
+            set best $count
+            set best_miss $miss
+        }
+    }
+    return $best
+}
+
+proc balance_taps {taps targets cell name {weights {}}} {
     set added 0
     for {set round 0} {$round < 4} {incr round} {
         set done 1
         foreach tap $taps {
-            set lag [mean [lmap {corner target} $targets {expr {$target - [tap_arrival $tap $corner]}}]]
-            set count [expr {$round < 3 ? int(floor($lag / $step)) : int(round($lag / $step))}]
+            set lags [dict map {corner target} $targets {expr {$target - [tap_arrival $tap $corner]}}]
+            set count [delay_count $lags $weights]
             for {set index 0} {$index < $count} {incr index} {
                 lassign [pin_location [get_pins $tap/A]] x y
                 set pin [get_full_name [get_pins $tap/A]]

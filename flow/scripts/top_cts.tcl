@@ -49,8 +49,8 @@ puts [format "array interface: %d registers behind %d clock gates" [dict size $i
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------------
 # The tree builder puts SRAMs and tiles on one macro tree and clocks the
-# SRAMs early. Their clock pins are disconnected here and joined to the
-# early branch's leaves once it is built.
+# SRAMs early. Their clock pins are disconnected here and given taps of
+# their own on the early branch's spine.
 set sram_iterms [lmap pin $sram_pins {sta::sta_to_db_pin $pin}]
 foreach iterm $sram_iterms {
     $iterm disconnect
@@ -66,7 +66,8 @@ foreach iterm $sram_iterms {
 # through a buffer right below the pin, so that the 80 um from the node is
 # not in the pin's own slew.
 set trunk_buffer BUFx16f_ASAP7_75t_L
-set trunk_step   120.0     ;# microns between trunk buffers
+set trunk_step   60.0      ;# microns between trunk buffers
+set region_step  60.0      ;# microns, side of a tap's sink region
 set tap_buffer   BUFx12f_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 map_clock_pins
@@ -167,12 +168,12 @@ foreach {half node_x} $halves {
 # clock gate is a region of its own, so that its tap drives it directly and
 # the gated tree below it is the only tree on its path.
 proc sink_regions {pins {classes {}}} {
-    global trunk_step
+    global region_step
     set regions [dict create]
     foreach pin $pins {
         lassign [pin_location $pin] x y
         set inst [[sta::sta_to_db_pin $pin] getInst]
-        set region [list [expr {int(floor($x / $trunk_step))}] [expr {int(floor($y / $trunk_step))}]]
+        set region [list [expr {int(floor($x / $region_step))}] [expr {int(floor($y / $region_step))}]]
         if {[string match ICG* [[$inst getMaster] getName]]} {
             lappend region gate [llength [dict keys $regions]]
         } elseif {[dict exists $classes [$inst getName]]} {
@@ -235,18 +236,25 @@ set sram_height [microns [[[[lindex $sram_iterms 0] getInst] getMaster] getHeigh
 set spine_y [expr {$root_y + $sram_height + 10.0}]
 set core_x0 [expr {[microns [[$block getCoreArea] xMin]] + 2.0}]
 set core_x1 [expr {[microns [[$block getCoreArea] xMax]] - 2.0}]
-# Registers behind input ports form taps of their own, which are clocked a
-# little ahead of the rest. An input's hold is counted from the mean
-# register arrival, and the on-chip variation of two clock paths of this
-# length takes most of it.
-set input_ports {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] ni {POWER GROUND CLOCK}} {
-        lappend input_ports [$bterm getName]
+# Port registers form taps of their own, so that no tap mixes them with
+# other sinks and they can be balanced to the mean arrival among themselves.
+# Input registers are clocked a little ahead of the rest, since an input's
+# hold is counted from the mean arrival and the on-chip variation of two
+# clock paths of this length takes most of it.
+set port_classes [dict create]
+foreach direction {OUTPUT INPUT} class {port input} {
+    set names {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] eq $direction && [$bterm getSigType] ni {POWER GROUND CLOCK}
+                && ![string match scan_* [$bterm getName]] && [$bterm getName] ne "test_mode"} {
+            lappend names [$bterm getName]
+        }
+    }
+    foreach name [dict keys [port_register_names $names]] {
+        dict set port_classes $name $class
     }
 }
-set input_registers [dict map {name flag} [port_register_names $input_ports] {set flag input}]
-set regions [sink_regions $early_pins $input_registers]
+set regions [sink_regions $early_pins $port_classes]
 set node_sinks [dict create]
 foreach region [dict keys $regions] {
     lassign [pin_centroid [dict get $regions $region]] x y
@@ -259,6 +267,7 @@ puts "early branch: [dict size $regions] regions on spine nodes $nodes"
 lassign [clock_path $root_net [pin_names $early_pins] $trunk_buffer clock_early \
     [list [list $trunk_x $root_y] [list $trunk_x $spine_y]] $trunk_step] early_head spine_centre
 set early_taps {}
+set spine_nets [dict create 0 [list $spine_centre $trunk_x]]
 foreach side {-1 1} {
     set net $spine_centre
     set node_x $trunk_x
@@ -276,6 +285,7 @@ foreach side {-1 1} {
             set next_x [expr {min(max($trunk_x + $node * $trunk_step, $core_x0), $core_x1)}]
             lassign [clock_buffer $net [pin_names $loads] $trunk_buffer clock_spine_$node $next_x $spine_y] buffer net
             set node_x $next_x
+            dict set spine_nets $node [list $net $node_x]
         }
         if {($node != 0 || $side == -1) && [dict exists $node_sinks $node]} {
             foreach region [dict get $node_sinks $node] {
@@ -288,6 +298,28 @@ foreach side {-1 1} {
         }
     }
 }
+# Each SRAM clock pin is a tap of its own on the nearest spine node, and is
+# balanced with the registers. Hung on a register leaf instead, its pin and
+# wire broke that leaf's slew limit, and the tree builder, given the pin,
+# puts it on a macro tree clocked well ahead of the registers.
+set index 0
+foreach iterm $sram_iterms pin $sram_pins {
+    lassign [pin_location $pin] x y
+    set best ""
+    dict for {node entry} $spine_nets {
+        lassign $entry net node_x
+        if {$best eq "" || abs($node_x - $x) < $best_distance} {
+            set best $entry
+            set best_distance [expr {abs($node_x - $x)}]
+        }
+    }
+    lassign $best net node_x
+    $iterm connect [$block findNet $net]
+    lassign [clock_path $net [pin_names [list $pin]] $tap_buffer clock_early_sram[incr index] \
+        [list [list $node_x $spine_y] [list $x $spine_y] [list $x $y]] $trunk_step] buffer
+    lappend early_taps $buffer
+    puts [format "%s clock by tap %s from spine at x %.1f" [[$iterm getInst] getName] $buffer $node_x]
+}
 puts [format "taps: %d tile rows, %d interface, %d early" [llength $tile_taps] [llength $interface_taps] [llength $early_taps]]
 
 # ----------------------------------------------------------------------------
@@ -296,8 +328,8 @@ puts [format "taps: %d tile rows, %d interface, %d early" [llength $tile_taps] [
 # Every net behind a clock gate is listed, or it gets no tree. The gates are
 # held where placement put them, beside the logic of their enables.
 set clock_buffer        BUFx12_ASAP7_75t_L
-set clock_cluster_size  30
-set clock_cluster_reach 60.0      ;# microns
+set clock_cluster_size  20
+set clock_cluster_reach 40.0      ;# microns
 
 # An ICGx1 cannot drive the wire to the root of a gated tree within the slew
 # limit, so each gate gets a buffer beside it that drives that wire.
@@ -341,39 +373,75 @@ foreach inst [concat $clock_gates [lmap inst [$block getInsts] {
     $inst setPlacementStatus PLACED
 }
 
-# ----------------------------------------------------------------------------
-# SRAM clock pins on the early branch
-# ----------------------------------------------------------------------------
-# Each SRAM takes the early leaf whose driver is nearest its clock pin.
-set early_leaves {}
-foreach tap $early_taps {
-    foreach net [clock_tree_nets [[[sta::sta_to_db_inst [get_cells $tap]] findITerm Y] getNet]] {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
-                lappend early_leaves $net
-                break
-            }
-        }
-    }
-}
-foreach iterm $sram_iterms {
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    foreach net $early_leaves {
-        foreach driver [$net getITerms] {
-            if {![$driver isOutputSignal]} continue
-            lassign [$driver getAvgXY] found dx dy
-            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
-        }
-    }
-    $iterm connect $best
-    puts [format "%s clock on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] [microns $best_distance]]
-}
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Leaf split
+# ----------------------------------------------------------------------------
+# The builder leaves a few leaves whose sinks lie far apart, such as the
+# column copies of the broadcast register beside the tiles, and their clock
+# pins miss the 60 ps limit at TT once routed. Each such leaf's sinks are
+# cut along their longer spread into groups of at most 30 um, and every
+# group but the nearest gets a copy of the leaf buffer at its centre, driven
+# from the leaf's own input. The tap balance below then sees the copies.
+set leaf_limit  45.0      ;# ps at SS, on placement estimates
+set group_reach 30.0      ;# microns
+sta::worst_slack_cmd max
+set leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $leaf_limit} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set leaves [get_full_name [get_cells -of_objects $driver]] 1
+    }
+}
+set split 0
+foreach name [dict keys $leaves] {
+    set leaf [$block findInst $name]
+    if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+    set input [[$leaf findITerm A] getNet]
+    set output [[$leaf findITerm Y] getNet]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set sinks {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm [microns $x] [microns $y]]
+    }
+    set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set spread [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+    set count [expr {min([llength $sinks], max(2, int(ceil($spread / $group_reach))))}]
+    set sinks [lsort -real -index $axis $sinks]
+    set groups {}
+    for {set index 0} {$index < $count} {incr index} {
+        set group [lrange $sinks [expr {$index * [llength $sinks] / $count}] [expr {($index + 1) * [llength $sinks] / $count - 1}]]
+        set centre_x [mean [lmap sink $group {lindex $sink 1}]]
+        set centre_y [mean [lmap sink $group {lindex $sink 2}]]
+        lappend groups [list $group $centre_x $centre_y \
+            [expr {abs($centre_x - [microns $leaf_x]) + abs($centre_y - [microns $leaf_y])}]]
+    }
+    set copy_index 0
+    foreach entry [lrange [lsort -real -index 3 $groups] 1 end] {
+        lassign $entry group centre_x centre_y
+        set copy_name ${name}_split[incr copy_index]
+        set copy_net [odb::dbNet_create $block ${copy_name}_net]
+        $copy_net setSigType CLOCK
+        set copy [odb::dbInst_create $block [$leaf getMaster] $copy_name]
+        [$copy findITerm A] connect $input
+        [$copy findITerm Y] connect $copy_net
+        foreach sink $group {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $copy_net
+        }
+        $copy setLocation [dbu $centre_x] [dbu $centre_y]
+        $copy setPlacementStatus PLACED
+    }
+    puts [format "clock leaf %s: %d sinks over %.1f um in %d groups" $name [llength $sinks] $spread $count]
+    incr split
+}
+puts "clock leaves split at the tree stage: $split"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -408,7 +476,7 @@ if {$excess > 0} {
 }
 puts "tile rows: $added delay buffers, target [dict map {corner time} $target {format %.1f $time}]"
 
-set input_lead 40.0        ;# ps, inside the port registers' window
+set input_lead 20.0        ;# ps, inside the port registers' window
 set leads [dict map {corner time} $target {set input_lead}]
 set input_taps [lmap tap $early_taps {expr {[string match *_input_* $tap] ? $tap : [continue]}}]
 set other_taps [lmap tap $early_taps {expr {[string match *_input_* $tap] ? [continue] : $tap}}]
@@ -418,9 +486,10 @@ foreach corner $corners {
                                          [dict get $target $corner] - $input_lead - [dict get [latest_tap $input_taps $corners] $corner])}]
 }
 set head_targets [dict map {corner lag} $head_lag {expr {[tap_arrival $early_head $corner] + $lag}}]
-set added [balance_taps [list $early_head] $head_targets $delay_buffer clock_early_head]
-incr added [balance_taps $other_taps $target $delay_buffer clock_early]
-incr added [balance_taps $input_taps [shift_targets $target $leads -1] $delay_buffer clock_early]
+set early_weights {SS 1.0 FF 0.25}
+set added [balance_taps [list $early_head] $head_targets $delay_buffer clock_early_head $early_weights]
+incr added [balance_taps $other_taps $target $delay_buffer clock_early $early_weights]
+incr added [balance_taps $input_taps [shift_targets $target $leads -1] $delay_buffer clock_early $early_weights]
 puts "early branch: $added delay buffers"
 
 set added 0

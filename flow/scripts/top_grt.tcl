@@ -51,22 +51,87 @@ estimate_parasitics -global_routing
 report_figures "routed" $corners
 
 # ----------------------------------------------------------------------------
+# Early taps on routed wires
+# ----------------------------------------------------------------------------
+# The M5 estimate of the tree stage makes long clock wires slower than they
+# route, so the taps far out on the spine, the port registers' among them,
+# arrive early once routed. Each early tap is delayed back to the mean of the
+# array interface registers, which the tree balanced to the tiles, and the
+# input taps to the same lead as at the tree stage. One round, so that the
+# taps are routed once more.
+set block [ord::get_db_block]
+map_clock_pins
+proc is_tap {inst} {
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match clock_* [[$iterm getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+set early_taps [lmap inst [$block getInsts] {
+    expr {[string match clock_early_* [$inst getName]] && [is_tap $inst] ? [$inst getName] : [continue]}
+}]
+lassign [array_interface] interface
+set interface_pins [lmap inst [dict values $interface] {dict get $clock_pins [$inst getName]}]
+set input_lead 20.0
+foreach corner $corners {
+    dict set targets $corner [mean [clock_arrivals $interface_pins $corner]]
+}
+set insertions {}
+foreach tap $early_taps {
+    set lead [expr {[string match *_input_* $tap] ? $input_lead : 0.0}]
+    set count [delay_count [dict map {corner target} $targets {expr {$target - $lead - [tap_arrival $tap $corner]}}] \
+        {SS 1.0 FF 0.25}]
+    if {$count > 0} {
+        lappend insertions $tap $count
+    }
+}
+puts "early taps: [llength $early_taps], [expr {[llength $insertions] / 2}] delayed"
+
+# The legalizer is set up before the insertion, which otherwise stops in
+# its check of the new cell's position (signal 8).
+global_route -start_incremental
+detailed_placement -max_displacement $max_displacement
+set added 0
+foreach {tap count} $insertions {
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [pin_location [get_pins $tap/A]] x y
+        insert_buffer -net [get_full_name [get_nets -of_objects [get_pins $tap/A]]] \
+            -load_pins [list [get_full_name [get_pins $tap/A]]] -buffer_cell BUFx4_ASAP7_75t_L \
+            -location [list $x [expr {$y - 1.0}]] -buffer_name clock_early_routed_delay \
+            -net_name clock_early_routed_delay_out
+        incr added
+    }
+}
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "early taps: $added delay buffers"
+
+# ----------------------------------------------------------------------------
 # Tile rows on routed wires
 # ----------------------------------------------------------------------------
 # On routed wires the trunk reaches the tile pins 50 to 70 ps sooner than
 # the M5 estimate of the tree stage said, while the short wires of the top's
 # own trees change little. Delay at the tile rows brings the tiles'
 # registers back to the mean of the top's.
-map_clock_pins
 set tile_pins [lmap cell [get_cells *] {
     expr {[[[sta::sta_to_db_inst $cell] getMaster] getName] eq $tile_master ? [get_pins -of_objects $cell -filter "lib_pin_name == clk"] : [continue]}
 }]
 set top_pins [lmap pin [all_registers -clock_pins] {
     expr {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] || [get_full_name [lindex [get_property $pin clocks] 0]] ne "clk" ? [continue] : $pin}
 }]
-set tile_taps [lmap inst [[ord::get_db_block] getInsts] {
-    expr {[regexp {^clock_(west|east)_tiles[0-9]} [$inst getName]] ? [$inst getName] : [continue]}
+set tile_taps [lmap inst [$block getInsts] {
+    expr {[string match clock_pin_* [$inst getName]] ? [$inst getName] : [continue]}
 }]
+if {[llength $tile_taps] != [llength $tile_pins]} {
+    error "[llength $tile_taps] tile pin buffers for [llength $tile_pins] tile clock pins"
+}
 set targets [dict create]
 foreach corner $corners {
     set latency [tile_clock_latency $corner]
@@ -75,12 +140,8 @@ foreach corner $corners {
     dict set targets $corner $lag
     puts [format "%s: tiles' registers %.1f ps ahead of the top's mean" $corner $lag]
 }
-# One round only, at the mean over both corners of about 18 ps a buffer, so
-# that the rows are routed once more.
-set count [expr {int(round([mean [dict values $targets]] / 18.0))}]
+set count [delay_count $targets]
 puts "tile rows: $count delay buffers each"
-# The legalizer is set up before the insertion, which otherwise stops in
-# its check of the new cell's position (signal 8).
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 foreach tap $tile_taps {

@@ -57,20 +57,36 @@ repair_timing -setup -setup_margin 5.0 -skip_buffering -skip_buffer_removal -ski
 # 15 ps tighter for the search, since a driver sized here loads its own
 # input a little more.
 set_max_transition 305.0 [current_design]
+set stronger_pairs {x1_ x2_ x2_ x3_ x3_ x4_ x1p5_ x2_ x4_ x6_ x4f_ x6f_ x6f_ x8f_}
+# The top's output ports are driven by BUFx4, which has no x6 of the same
+# kind, and one of them drove its wire to the pin over the limit in P15.
+# The search below then also takes the ports that the report lists.
+if {$level eq "bfe_top"} {
+    lappend stronger_pairs BUFx4_ BUFx6f_
+}
 for {set round 0} {$round < 3} {incr round} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators
     set text [sta::redirect_string_end]
     set drivers [dict create]
     foreach {line pin} [regexp -all -inline -line {^(\S+)\s+305\.00\s+\S+\s+-\S+ \(VIOLATED\)} $text] {
-        foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+        set object [get_pins -quiet $pin]
+        if {$object ne ""} {
+            set net [get_nets -of_objects $object]
+        } elseif {$level eq "bfe_top"} {
+            set net [get_nets -quiet $pin]
+        } else {
+            continue
+        }
+        if {$net eq ""} continue
+        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
             dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
         }
     }
     set resized 0
     foreach name [dict keys $drivers] {
         set master [get_property [get_cells $name] ref_name]
-        foreach {from to} {x1_ x2_ x2_ x3_ x3_ x4_ x1p5_ x2_ x4_ x6_ x4f_ x6f_ x6f_ x8f_} {
+        foreach {from to} $stronger_pairs {
             set stronger [string map [list $from $to] $master]
             if {$stronger ne $master && [llength [get_lib_cells -quiet */$stronger]]} {
                 replace_cell $name $stronger

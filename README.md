@@ -13,44 +13,45 @@ synthesis and the project's own Tcl stages after it.
 
 The design is **not signed off**. Both levels are built by `make` from
 their RTL to GDS at full size and have had whole `signoff` runs. The tile
-(T24) gave **SIGNOFF PASS** (26 checks, recorded in `runs/signoff.csv`,
-excerpt `runs/signoff/bfe_tile_T24.txt`). The top (P14, built by
-`make top-gds` on the tile's final views) gave **SIGNOFF FAIL**. It passed
-25 checks, DRC, LVS, static drop, routing and levels among them, and failed
-slack (hold -6.0 ps at FF) and clocks (port-register skew 111.5 ps at SS
-against 50 ps, clock-pin slew 98.0 ps at TT against 60 ps). Equivalence
-and the RTL comparison stay open on a fault of the command (`tool:` rows)
-and four undecided registers (`runs/signoff/bfe_top_P14.txt`,
-`runs/top_route_make.rst`). Every miss stands in `signoff/pending`. RTL
+(T25, the same databases and views as T24) gave **SIGNOFF PASS** (27
+checks, `runs/signoff/bfe_tile_T25.txt`). The top (P15, built by
+`make top-gds` on the tile's final views) gave **SIGNOFF FAIL** on two
+checks: electrical, where one output port (`pt_out[38]`) has 327.1 ps of
+slew at SS against 320 ps, and crossings, where the first tile's
+`scan_in` pins, now driven straight from the ports as the RTL has them,
+needed a `[[crossing]]` entry (added since, and passing alone). The other
+27 checks passed, hold, port-register skew and clock-pin slew among them
+(`runs/signoff/bfe_top_P15.txt`). `make signoff` has not yet been run in
+one go from an empty `build/`. Every miss stands in `signoff/pending`. RTL
 freeze is declared below.
 
 ## Targets and results
 
-Figures come from the RTL of commit `c0501ef`, the flow of commit
-`2f84ab7` (the top's decap fill) and the report scripts of this README's
-own commit, at the runs named, which are
-recorded in `runs/README.rst`, `runs/tile_route_first.rst` and
-`runs/top_route_make.rst`. Sign-off excerpts are in `runs/signoff/`.
+Figures come from the RTL of commit `c0501ef`, the flow and scripts of this
+README's own commit (tile T25, top P15), at the runs named, which are
+recorded in `runs/README.rst`, `runs/top_clock_P15.rst`,
+`runs/top_hold_P15.rst` and `runs/top_scan_stitch_P15.rst`. Sign-off
+excerpts are in `runs/signoff/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Report time, sweep limit 4 | at most 14,000 cycles | 8,094 cycles (12 tiles) | bench `test=workload`, FIGURE report_cycles |
 | Cycles per tone per tile | about 1,300 | 839 (busy), 804 (load to drain request) | bench FIGURE tone_cycles |
-| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** | `signoff run signoff/bfe_tile.toml`, run T24 |
+| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** | `signoff run signoff/bfe_tile.toml`, run T25 (same files as T24) |
 | Tile setup at 1.0 GHz | met at SS, 5% OCV, 30 ps | met (+3.6 ps, own extraction) | `signoff` slack, run T24 |
 | Tile hold | met at SS and FF | met (+7.6 ps, own extraction) | `signoff` slack, run T24 |
 | Tile slew | 320 ps (Liberty) | met | `signoff` electrical, run T24 |
 | Tile clock-pin slew | 60 ps at TT | met | `signoff` clocks, run T24 |
 | Tile DRC, LVS, routing | clean | pass (ASAP7: layout traced to cell pins) | `signoff` drc, lvs, routing, run T24 |
 | Tile static drop | 1% of the supply | pass | `signoff` ir, run T24 |
-| Flat timing | met at SS and FF, both modes | setup met (func +6.7 ps at SS); register-to-register hold +1.0 ps at SS and **-6.0 ps** at FF (the top's own misses); input ports -30.0 ps (func) and -54.4 ps (shift) at SS against another reference than sign-off's | `scripts/flat_timing.tcl` on P14 and T24 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (slack, clocks; equiv and rtl open) | `signoff run signoff/bfe_top.toml`, run P14 |
-| Top setup at 1.0 GHz | met at SS, 5% OCV, 30 ps | met (+12.6 ps) | `signoff` slack, run P14 |
-| Top hold | met at SS, TT and FF | **-6.0 ps** at FF, -5.7 ps at TT (6 to 8 endpoints) | `signoff` slack, run P14 |
-| Top port-register skew | 50 ps | **111.5 ps** at SS, 73.2 ps at TT, 52.5 ps at FF | `signoff` clocks, run P14 |
-| Top clock-pin slew | 60 ps at TT | **98.0 ps** (13 of 3,090 pins) | `signoff` clocks, run P14 |
-| Top DRC, LVS, routing, drop | clean, 2% drop | pass | `signoff` drc, lvs, routing, ir, run P14 |
-| Top power | reported | 163.1 mW (TT, workload) | `signoff` power, run P14 |
+| Flat timing | met at SS and FF, both modes | P15 + T25 at SS func: setup +5.2 ps, hold +9.8 ps, failed on four chain-head SI pins inside `g_tile[0]` (reason added since, not yet run again); P14 + T24 with the ports referred as sign-off does: SS passes in both modes, FF fails on P14's -6.0 ps hold | `scripts/flat_timing.tcl`, `runs/flat_timing_s8.rst` |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (electrical, crossings) | `signoff run signoff/bfe_top.toml`, run P15 |
+| Top setup at 1.0 GHz | met at SS, 5% OCV, 30 ps | met (+58.6 ps) | `signoff` slack, run P15 |
+| Top hold | met at SS, TT and FF | met (+9.8, +7.4, +5.9 ps) | `signoff` slack, run P15 |
+| Top port-register skew | 50 ps | 44.9 ps at SS, 32.1 ps at TT, 24.0 ps at FF | `signoff` clocks, run P15 |
+| Top clock-pin slew | 60 ps at TT | 48.5 ps | `signoff` clocks, run P15 |
+| Top DRC, LVS, routing, drop | clean, 2% drop | pass | `signoff` drc, lvs, routing, ir, run P15 |
+| Top power | reported | 165.1 mW (TT, workload) | `signoff` power, run P15 |
 | Tile count | 12 to 16 | 12 | `doc/specification.rst` 8.1 |
 | Placed cells | about 396,000 | 74,522 a tile and 24,005 at the top once routed, 918,269 in total | runs T24, P14 |
 | Outline | 1.1:1, 52% top, 50% tile | 654.912 x 596.160 um, tile 146.880 x 108.540 um | `doc/specification.rst` 8.2 |
@@ -61,7 +62,7 @@ recorded in `runs/README.rst`, `runs/tile_route_first.rst` and
 | Coverage | 90% lines and branches | 100% and 99.5% | `signoff` coverage |
 | Mutants | 85% and 70% | pass at both levels | `signoff` mutants |
 | Four-state reset | no unknown control output | pass | `scripts/xcheck.sh` |
-| Scan shift | every chain flushes | tile 4 chains, top 5 chains through all 12 tiles, pass on the final databases (T24, P14) | `scripts/scan_shift_top.sh`, `runs/signoff/scan_final.txt` |
+| Scan shift | every chain flushes | tile 4 chains, top 5 chains through all 12 tiles, pass on the final databases (T25, P15) | `scripts/scan_shift_top.sh`, `runs/top_scan_stitch_P15.rst` |
 
 ## RTL freeze
 
@@ -80,14 +81,19 @@ Closed:
   `tests/cases/`).
 - RTL at both levels, 12 bench runs passing, full line and 99.5% branch
   coverage, mutants above both bars, four-state reset check.
-- Tile signed off (T24): clock tree, global and detailed route, ECO, touch-up, hand-off
-  views (LEF, Liberty at SS, TT and FF, each in a session of its own from an
-  SDC without a driving cell), netlist and SPEF (`make tile-gds tile-views`).
-- Top built by `make top-gds` on the tile's final views (P14): its own clock
-  tree, global and detailed route with no overflow or router violation,
-  ECO, touch-up, final files, decap fill and GDS with the tiles merged. Its
-  whole `signoff` run passed DRC, LVS, drop, routing, levels and 20 other
-  checks.
+- Tile signed off (T25, the same files as T24): clock tree, global and
+  detailed route, ECO, touch-up, hand-off views (LEF, Liberty at SS, TT and
+  FF, each in a session of its own from an SDC without a driving cell),
+  netlist and SPEF (`make tile-gds tile-views`).
+- Top built by `make top-gds` on the tile's final views (P15): its own clock
+  tree with port-register and SRAM taps, global and detailed route with no
+  overflow or router violation, ECO (no clock leaf split), touch-up, final
+  files, decap fill and GDS with the tiles merged. Its whole `signoff` run
+  passed 27 checks: hold at every corner, port-register skew (44.9 ps at
+  SS against 50 ps), clock-pin slew (48.5 ps at TT), equivalence and the
+  RTL comparison with every point proved, DRC, LVS, drop and routing.
+- The top's chains now run through the tiles first and end in the top's
+  own flops, so every tile pin keeps its RTL connection.
 - Scan at both levels with lockup latches, synchronizer pairs kept
   together and reset synchronizers off the chains, flushed through every
   chain at both levels.
@@ -97,34 +103,25 @@ Closed:
   on a bad input (`runs/own_reports.rst`).
 
 Open (each stands in `signoff/pending` until it is closed):
-- Top hold: -6.0 ps at FF and -5.7 ps at TT, worst on the SI pin of
-  `u_drain.capture_valid`, the rest within 1.7 ps. The touch-up judged hold
-  on a SPEF in which it could not read the nets of the ECO's split clock
-  leaves (STA-1652), which are named like their buffers.
-- Top clocks: the port registers spread up to 111.5 ps from their mean
-  arrival at SS (limit 50 ps), a spread that the tree stage already leaves
-  (123.9 ps at SS after the tree), and 13 clock pins of `u_drain` and one
-  SRAM reach 98.0 ps of slew at TT (limit 60 ps) behind a leaf that the ECO
-  split into too few groups.
-- Top equivalence: the first tile's four `scan_in` pins differ from the
-  synthesized netlist and the RTL because the stitch rewires them, which
-  `[[inserted]]` cannot name (it takes top-level ports only, retried with
-  signoff 1.6d). These rows start with `tool:`, and the scan flush through
-  every chain stands in. The RTL comparison leaves four registers of
-  `u_report.busy_count` undecided.
-- Flat timing (P14 with T24, `runs/signoff/flat_*.txt`) fails on hold in
-  both modes. Between registers it finds the top's own misses (-6.0 ps at
-  FF) and nothing worse; tile-boundary paths have 12.2 ps or more. Its
-  input-port paths miss by up to 54.4 ps at SS because the flat run refers
-  the port delays to the mean clock arrival over every register, the tiles'
-  included (590.5 to 614.9 ps at SS), where sign-off, which passes them,
-  refers them to the port registers' mean (691.9 ps in func). Setup is met
-  in both modes.
-- The top's clock tree balances every register to the tiles (about 840 ps of
-  insertion at SS) instead of the plan's early branch (R6 in
-  `doc/design_review.rst`, `runs/top_cts_first.rst`).
-- CI passed in 1,479 s at the last landing, against an aim of 20 minutes.
-  Mutant runs now use every core.
+- Top electrical on P15: `pt_out[38]` has 327.1 ps of slew at SS against
+  320 ps. The touch-up's slew search now takes ports and offers BUFx6f for
+  their BUFx4 drivers; P16 is the touch-up run again on this commit.
+- Top crossings on P15: the entry for the chain heads (`scan_in` into the
+  first tile) was added after the run and passed alone
+  (`signoff run --only crossings`), not yet in a whole run.
+- Flat timing on P15 + T25 has run only at SS in func. It met setup and
+  hold and failed on the four chain-head SI pins inside `g_tile[0]`, for
+  which the script now gives the reason. FF and shift on the final
+  databases are not run yet.
+- `make signoff` from an empty `build/` at the pinned thread count has not
+  been run; it takes about two hours for the tile, an hour and a half for
+  the top and an hour and a quarter for the top's sign-off, whose DRC is
+  its longest check.
+- The port branch is balanced at the array's latency, with no step,
+  instead of the plan's short early branch (R6 in `doc/design_review.rst`,
+  `runs/top_clock_P15.rst` 2).
+- The hold-buffer count rose from 6,848 (P14) to 7,813 (P15).
+- CI passed in 1,177 s at the last landing.
 
 ## Tools
 
