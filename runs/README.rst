@@ -70,6 +70,7 @@ P12    top     placed                16,242  52.6%  0.0          0             -
 P13    top     final (trial)         --      --     -49.3        -0.269        -19.7      0     0    --         top_cts_first.rst
 P14    top     final, signoff run    24,005  52.6%  +12.6        0             -6.0       0     0    3,710      top_route_make.rst
 P15    top     final, signoff run    25,408  --     +58.6        0             +5.9       0     0    3,852      top_clock_P15.rst
+P16    top     touch-up again        --      --     +58.6        0             +5.9       0     0    --         top_hold_P15.rst
 =====  ======  ====================  ======  =====  ===========  ============  =========  ====  ===  =========  ===============================
 
 The RTL changed between runs (the tile between T3 and T7, the top before
@@ -107,7 +108,8 @@ The pictures ``bfe_tile_place.png``, ``bfe_top_place.png`` and
 3 Not checked
 =============
 
-P15's port slew miss is addressed in P16, which is P15 with the touch-up
-run again. Figures that rest on the SRAMs' typical-only
+P15's port slew miss is mended in P16, which is P15 with the touch-up run
+again. P16 passed a sign-off run limited to the timing, constraint and
+logic checks, and has not had a whole run. Figures that rest on the SRAMs' typical-only
 views are estimates. The DRC of the top drew 792 of its 3,960 windows, as
 signoff chooses them.

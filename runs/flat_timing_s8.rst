@@ -205,3 +205,26 @@ The runs were made by calling the script directly, and neither
 ``make flat-timing`` nor ``scripts/reports.sh`` was run. The TT corner was not run.
 Section 5 of ``runs/own_reports.rst`` still describes the old mean over
 every register.
+6 On the final databases of P16 and T25
+=======================================
+
+From P15 on, chains 0 to 3 enter the first tile straight from ``scan_in``,
+so the four chain heads lie inside ``g_tile[0]``. The first run on P15 at
+SS in func failed on them as items inside a tile. ``item_reason`` now
+finds an endpoint's single start point with ``get_fanin`` where no buffer
+chain leads to a port, and an item inside a tile passes only with the
+chain-head reason. (The first version called ``all_fanin``, which ``sta``
+does not have, and the run stopped with "invalid command name".) On P16
+and T25 the script referred ``clk`` to ``u_quant.pack[122]`` at a mean of
+744.2 ps at SS, which is sign-off's mean for P16 (0.7442 ns), and passed at
+SS and FF in func (``runs/signoff/flat_{SS,FF}_func_P16.txt``).
+
+==========  =========  ==========  ===============  ===============
+Corner      Setup      Hold        Across tiles     Input ports
+==========  =========  ==========  ===============  ===============
+SS, func    +5.2 ps    +9.8 ps     +68.2 ps (hold)  +37.0 ps (hold)
+FF, func    +236.0 ps  +5.9 ps     +11.7 ps (hold)  +17.7 ps (hold)
+==========  =========  ==========  ===============  ===============
+
+The chain-head acceptance inside a tile has not been seen to fail on a bad
+input, such as a tile SI pin driven by another start point.

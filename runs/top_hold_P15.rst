@@ -69,4 +69,18 @@ the report lists and offers BUFx6f for a BUFx4. The tile's search is left
 as it was, and its touch-up, run again, gave the same database. P16 is P15
 with the touch-up run again.
 
-PENDING
+In P16 the touch-up made 10 of 11 drivers stronger, the port buffer among
+them, and left two pins between 305 and 320 ps. Hold and setup at each
+corner are the same as in P15. A sign-off run of P16 limited to slack,
+clocks, electrical, sdc, constrained, exceptions, crossings, equiv and rtl
+(``runs/signoff/bfe_top_P16_partial.txt``) passed all nine once the stale
+pending row was removed. Its worst slew is 314.5 ps at SS (``_15206_/A``),
+and ``pt_out[38]`` reads 294.3 ps at TT. DRC, LVS, routing, drop and power
+were not run on P16. Its 42 rerouted nets lie inside P15's passing layout,
+but that does not stand in for a run.
+
+5 Not checked
+=============
+
+P16 has not had a whole sign-off run, and ``make signoff`` has not been run
+from an empty ``build/``.

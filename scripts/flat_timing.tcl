@@ -453,7 +453,7 @@ proc item_reason {topic item} {
     if {$port eq ""} {
         # Inside a tile the driver lies across its ports, so the endpoint's
         # only start point stands in for the chain of buffers.
-        set starts [lmap start [all_fanin -to $pin -startpoints_only -flat] {get_full_name $start}]
+        set starts [lmap start [get_fanin -to $pin -startpoints_only -flat] {get_full_name $start}]
         if {[llength $starts] == 1} {
             set port [lindex $starts 0]
         }

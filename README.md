@@ -12,23 +12,26 @@ synthesis and the project's own Tcl stages after it.
 ![Routed top level: 12 tiles above the SRAM strip](runs/bfe_top_route.png)
 
 The design is **not signed off**. Both levels are built by `make` from
-their RTL to GDS at full size and have had whole `signoff` runs. The tile
-(T25, the same databases and views as T24) gave **SIGNOFF PASS** (27
-checks, `runs/signoff/bfe_tile_T25.txt`). The top (P15, built by
-`make top-gds` on the tile's final views) gave **SIGNOFF FAIL** on two
-checks: electrical, where one output port (`pt_out[38]`) has 327.1 ps of
-slew at SS against 320 ps, and crossings, where the first tile's
-`scan_in` pins, now driven straight from the ports as the RTL has them,
-needed a `[[crossing]]` entry (added since, and passing alone). The other
-27 checks passed, hold, port-register skew and clock-pin slew among them
-(`runs/signoff/bfe_top_P15.txt`). `make signoff` has not yet been run in
-one go from an empty `build/`. Every miss stands in `signoff/pending`. RTL
-freeze is declared below.
+their RTL to GDS at full size. The tile (T25, the same databases and views
+as T24) gave **SIGNOFF PASS** in a whole `signoff` run (27 checks,
+`runs/signoff/bfe_tile_T25.txt`). The top's whole run on P15 gave
+**SIGNOFF FAIL** on two checks and passed 27, hold, port-register skew and
+clock-pin slew among them (`runs/signoff/bfe_top_P15.txt`). One failure
+was one output port's slew (`pt_out[38]`, 327.1 ps at SS against 320 ps).
+The other was crossings, where the first tile's `scan_in` pins, now driven
+straight from the ports as the RTL has them, needed a `[[crossing]]`
+entry. P16 is P15 with the touch-up run again, which mends the port. A
+sign-off run of P16 limited to slack, clocks, electrical, sdc,
+constrained, exceptions, crossings, equiv and rtl passed all nine
+(`runs/signoff/bfe_top_P16_partial.txt`), but P16 has not had a whole
+run, and `make signoff` has not been run in one go from an empty `build/`.
+Whatever is still open stands in `signoff/pending` or in the list below.
+RTL freeze is declared below.
 
 ## Targets and results
 
 Figures come from the RTL of commit `c0501ef`, the flow and scripts of this
-README's own commit (tile T25, top P15), at the runs named, which are
+README's own commit (tile T25, top P15 and P16), at the runs named, which are
 recorded in `runs/README.rst`, `runs/top_clock_P15.rst`,
 `runs/top_hold_P15.rst` and `runs/top_scan_stitch_P15.rst`. Sign-off
 excerpts are in `runs/signoff/`.
@@ -44,13 +47,14 @@ excerpts are in `runs/signoff/`.
 | Tile clock-pin slew | 60 ps at TT | met | `signoff` clocks, run T24 |
 | Tile DRC, LVS, routing | clean | pass (ASAP7: layout traced to cell pins) | `signoff` drc, lvs, routing, run T24 |
 | Tile static drop | 1% of the supply | pass | `signoff` ir, run T24 |
-| Flat timing | met at SS and FF, both modes | P15 + T25 at SS func: setup +5.2 ps, hold +9.8 ps, failed on four chain-head SI pins inside `g_tile[0]` (reason added since, not yet run again); P14 + T24 with the ports referred as sign-off does: SS passes in both modes, FF fails on P14's -6.0 ps hold | `scripts/flat_timing.tcl`, `runs/flat_timing_s8.rst` |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (electrical, crossings) | `signoff run signoff/bfe_top.toml`, run P15 |
-| Top setup at 1.0 GHz | met at SS, 5% OCV, 30 ps | met (+58.6 ps) | `signoff` slack, run P15 |
-| Top hold | met at SS, TT and FF | met (+9.8, +7.4, +5.9 ps) | `signoff` slack, run P15 |
-| Top port-register skew | 50 ps | 44.9 ps at SS, 32.1 ps at TT, 24.0 ps at FF | `signoff` clocks, run P15 |
-| Top clock-pin slew | 60 ps at TT | 48.5 ps | `signoff` clocks, run P15 |
+| Flat timing | met at SS and FF, both modes | P16 + T25 in func: pass at SS (setup +5.2 ps, hold +9.8 ps) and FF (hold +5.9 ps); shift not yet recorded | `scripts/flat_timing.tcl`, `runs/flat_timing_s8.rst` |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on P15 (electrical, crossings); P16 passes the nine checks run, not yet a whole run | `signoff run signoff/bfe_top.toml`, runs P15, P16 |
+| Top setup at 1.0 GHz | met at SS, 5% OCV, 30 ps | met (+58.6 ps) | `signoff` slack, runs P15, P16 |
+| Top hold | met at SS, TT and FF | met (+9.8, +7.4, +5.9 ps) | `signoff` slack, runs P15, P16 |
+| Top port-register skew | 50 ps | 44.9 ps at SS, 32.1 ps at TT, 24.0 ps at FF | `signoff` clocks, runs P15, P16 |
+| Top clock-pin slew | 60 ps at TT | 48.5 ps | `signoff` clocks, runs P15, P16 |
 | Top DRC, LVS, routing, drop | clean, 2% drop | pass | `signoff` drc, lvs, routing, ir, run P15 |
+| Top slew | 320 ps (Liberty) | 314.5 ps at SS (P16); P15 missed on `pt_out[38]` (327.1 ps) | `signoff` electrical, runs P15, P16 |
 | Top power | reported | 165.1 mW (TT, workload) | `signoff` power, run P15 |
 | Tile count | 12 to 16 | 12 | `doc/specification.rst` 8.1 |
 | Placed cells | about 396,000 | 74,522 a tile and 24,005 at the top once routed, 918,269 in total | runs T24, P14 |
@@ -62,7 +66,7 @@ excerpts are in `runs/signoff/`.
 | Coverage | 90% lines and branches | 100% and 99.5% | `signoff` coverage |
 | Mutants | 85% and 70% | pass at both levels | `signoff` mutants |
 | Four-state reset | no unknown control output | pass | `scripts/xcheck.sh` |
-| Scan shift | every chain flushes | tile 4 chains, top 5 chains through all 12 tiles, pass on the final databases (T25, P15) | `scripts/scan_shift_top.sh`, `runs/top_scan_stitch_P15.rst` |
+| Scan shift | every chain flushes | tile 4 chains, top 5 chains through all 12 tiles, pass on the final databases (T25 with P15 and with P16) | `scripts/scan_shift_top.sh`, `runs/top_scan_stitch_P15.rst` |
 
 ## RTL freeze
 
@@ -102,17 +106,14 @@ Closed:
   timing (`make report-layout report-regfile flat-timing`), each seen to fail
   on a bad input (`runs/own_reports.rst`).
 
-Open (each stands in `signoff/pending` until it is closed):
-- Top electrical on P15: `pt_out[38]` has 327.1 ps of slew at SS against
-  320 ps. The touch-up's slew search now takes ports and offers BUFx6f for
-  their BUFx4 drivers; P16 is the touch-up run again on this commit.
-- Top crossings on P15: the entry for the chain heads (`scan_in` into the
-  first tile) was added after the run and passed alone
-  (`signoff run --only crossings`), not yet in a whole run.
-- Flat timing on P15 + T25 has run only at SS in func. It met setup and
-  hold and failed on the four chain-head SI pins inside `g_tile[0]`, for
-  which the script now gives the reason. FF and shift on the final
-  databases are not run yet.
+Open (a sign-off or flat-timing miss also stands in `signoff/pending`):
+- A whole sign-off run of P16. P16 passed slack, clocks, electrical, sdc,
+  constrained, exceptions, crossings, equiv and rtl; DRC, LVS, routing,
+  drop, power and the bench checks were last run on P15, where they
+  passed.
+- Flat timing on P16 + T25 passed in func at SS and FF, with the ports
+  referred to the top's own registers as sign-off does. Shift at SS and FF
+  is not yet recorded.
 - `make signoff` from an empty `build/` at the pinned thread count has not
   been run; it takes about two hours for the tile, an hour and a half for
   the top and an hour and a quarter for the top's sign-off, whose DRC is
