@@ -217,13 +217,15 @@ chain-head reason. (The first version called ``all_fanin``, which ``sta``
 does not have, and the run stopped with "invalid command name".) On P16
 and T25 the script referred ``clk`` to ``u_quant.pack[122]`` at a mean of
 744.2 ps at SS, which is sign-off's mean for P16 (0.7442 ns), and passed at
-SS and FF in func (``runs/signoff/flat_{SS,FF}_func_P16.txt``).
+SS and FF in both modes (``runs/signoff/flat_{SS,FF}_{func,shift}_P16.txt``).
 
 ==========  =========  ==========  ===============  ===============
 Corner      Setup      Hold        Across tiles     Input ports
 ==========  =========  ==========  ===============  ===============
 SS, func    +5.2 ps    +9.8 ps     +68.2 ps (hold)  +37.0 ps (hold)
 FF, func    +236.0 ps  +5.9 ps     +11.7 ps (hold)  +17.7 ps (hold)
+SS, shift   +321.3 ps  +9.8 ps     --               --
+FF, shift   +544.3 ps  +5.9 ps     --               --
 ==========  =========  ==========  ===============  ===============
 
 The chain-head acceptance inside a tile has not been seen to fail on a bad
