@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 THREADS ?= 8
 
-.PHONY: all cases check-model xcheck scan-shift scan-shift-top test bench-top bench-tile mutants early ci signoff handoff clean
+.PHONY: all cases check-model xcheck scan-shift scan-shift-top test bench-top bench-tile mutants early ci signoff signoff-tile signoff-top signoff-reports handoff clean
 
 all: test
 
@@ -62,14 +62,34 @@ ci: test mutants early check-floorplan scan-shift
 # Sign-off and hand-off
 # -----------------------------------------------------------------------------
 
-# Every level is rebuilt to GDS first. Every check runs even after one has
-# failed, and the target fails if any did.
-signoff: tile-gds tile-views top-gds
+# Every level is rebuilt to GDS first. The tile's sign-off starts as soon as
+# the tile is built, beside the top's flow; the top's sign-off and the
+# project's own reports run side by side once the top is built. Every check
+# runs even after one has failed, and the target fails if any did. Thread
+# counts are pinned: 8 for the flow (FLOW_THREADS), 6 for the tile's sign-off
+# beside it, 8 for the top's sign-off beside the reports.
+SIGNOFF_TILE_JOBS ?= 6
+SIGNOFF_TOP_JOBS  ?= 8
+
+signoff:
+	$(MAKE) -k -j 3 signoff-tile signoff-top signoff-reports
+
+signoff-tile: tile-gds tile-views
+	@echo "signoff-tile: start $$(date -u +%FT%TZ)"
+	signoff run signoff/bfe_tile.toml -j $(SIGNOFF_TILE_JOBS) --out build/signoff/bfe_tile
+	@echo "signoff-tile: end $$(date -u +%FT%TZ)"
+
+signoff-top: tile-gds tile-views top-gds
+	@echo "signoff-top: start $$(date -u +%FT%TZ)"
+	signoff run signoff/bfe_top.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/bfe_top
+	@echo "signoff-top: end $$(date -u +%FT%TZ)"
+
+signoff-reports: tile-gds tile-views top-gds
 	@status=0; \
-	signoff run signoff/bfe_tile.toml --out build/signoff/bfe_tile || status=1; \
-	signoff run signoff/bfe_top.toml --out build/signoff/bfe_top || status=1; \
 	for target in scan-shift-top xcheck report-layout report-regfile flat-timing; do \
+	    echo "signoff-reports: $$target start $$(date -u +%FT%TZ)"; \
 	    $(MAKE) $$target || { echo "make signoff: $$target failed"; status=1; }; \
+	    echo "signoff-reports: $$target end $$(date -u +%FT%TZ)"; \
 	done; \
 	exit $$status
 
