@@ -79,7 +79,7 @@ signoff-tile: tile-gds tile-views
 	signoff run signoff/bfe_tile.toml -j $(SIGNOFF_TILE_JOBS) --out build/signoff/bfe_tile
 	@echo "signoff-tile: end $$(date -u +%FT%TZ)"
 
-signoff-top: tile-gds tile-views top-gds
+signoff-top: tile-gds tile-views top-gds top-views
 	@echo "signoff-top: start $$(date -u +%FT%TZ)"
 	signoff run signoff/bfe_top.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/bfe_top
 	@echo "signoff-top: end $$(date -u +%FT%TZ)"
@@ -94,13 +94,8 @@ signoff-reports: tile-gds tile-views top-gds
 	exit $$status
 
 # Files for chip integration
-handoff: tile-gds tile-views top-gds
-	mkdir -p build/handoff
-	cp build/bfe_top/8_final.gds build/bfe_top/8_final.v build/bfe_top/8_final.def build/handoff/
-	cp build/bfe_tile/8_final.gds build/handoff/bfe_tile.gds
-	cp build/bfe_tile/8_final.v build/handoff/bfe_tile.v
-	cp build/bfe_tile/8_final.spef build/handoff/bfe_tile.spef
-	cp build/bfe_tile/views/bfe_tile.lef build/bfe_tile/views/bfe_tile_*.lib build/handoff/
+handoff: tile-gds tile-views top-gds top-views
+	./scripts/handoff.sh
 
 clean:
 	rm -rf build/bfe_tile build/bfe_top build/signoff

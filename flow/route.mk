@@ -5,7 +5,7 @@
 CORNERS = flow/scripts/corners.tcl
 
 .PHONY: tile-cts tile-grt tile-drt tile-eco tile-touchup tile-final tile-gds tile-views
-.PHONY: top-cts top-grt top-drt top-eco top-touchup top-final top-gds
+.PHONY: top-cts top-grt top-drt top-eco top-touchup top-final top-gds top-views
 
 tile-cts: tile-place
 	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
@@ -109,3 +109,13 @@ top-gds: top-final tile-gds
 	$(STAGE) $(TOP)/8_gds.stamp $(TOP)/8_final.gds \
 	    $(TOP)/8_final.def $(TILE)/8_final.gds $(TILE_VIEWS) flow/scripts/gds.sh -- \
 	    flow/scripts/gds.sh bfe_top
+
+# Hand-off views, each corner in a session of its own
+TOP_VIEWS_DIR = $(TOP)/views
+top-views: top-final
+	@STAGE_SETTINGS="$(VERSIONS)" \
+	$(STAGE) $(TOP_VIEWS_DIR)/views.stamp $(TOP_VIEWS_DIR)/bfe_top_ff.lib \
+	    $(TOP)/8_final.odb $(TOP)/8_final.spef $(TILE_VIEWS) constraints/bfe_top.views.sdc $(SETUP) flow/scripts/top_views.tcl -- \
+	    sh -c 'mkdir -p $(TOP_VIEWS_DIR) && for corner in SS TT FF; do \
+	        env FLOW_LEVEL=bfe_top FLOW_CORNER=$$corner $(OPENROAD) -log $(TOP_VIEWS_DIR)/$$corner.log flow/scripts/top_views.tcl || exit 1; \
+	    done'

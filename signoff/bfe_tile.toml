@@ -10,6 +10,15 @@ synth = "build/bfe_tile/1_synth.v"
 odb   = "build/bfe_tile/8_final.odb"
 gds   = "build/bfe_tile/8_final.gds"
 
+# Committed hand-off views (make handoff) against the ones just built
+[[rebuilt]]
+committed = "views/bfe_tile.lef"
+built     = "build/bfe_tile/views/bfe_tile.lef"
+
+[[rebuilt]]
+committed = "views/bfe_tile_*.lib"
+built     = "build/bfe_tile/views/bfe_tile_*.lib"
+
 [[macro]]
 name  = "fakeram_256x128"
 

@@ -14,6 +14,15 @@ synth = "build/bfe_top/1_synth.v"
 odb   = "$top_build/8_final.odb"
 gds   = "$top_build/8_final.gds"
 
+# Committed hand-off views (make handoff) against the ones just built
+[[rebuilt]]
+committed = "views/bfe_top.lef"
+built     = "build/bfe_top/views/bfe_top.lef"
+
+[[rebuilt]]
+committed = "views/bfe_top_*.lib"
+built     = "build/bfe_top/views/bfe_top_*.lib"
+
 [[macro]]
 name  = "fakeram_256x128"
 
