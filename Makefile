@@ -102,3 +102,4 @@ clean:
 
 include flow/route.mk
 -include scripts/reports.mk
+-include scripts/pictures.mk
