@@ -352,7 +352,7 @@ weakly or not at all.
   datasheet's three cycles of lag, and a design that is slower within them
   passes.
 
-7 Checks beside the testbench
+8 Checks beside the testbench
 =============================
 
 The checks that the sign-off command does not make are the project's own.
@@ -379,3 +379,39 @@ The top's scan flush is two-state, so an unknown value at the top is seen
 only as a net with two drivers. In shift mode the flat timing leaves
 ``test_mode`` free, because OpenSTA passes no rising edge through a clock
 gate whose test enable is held high.
+
+9 Final netlists
+================
+
+Sign-off's gatesim check runs every testbench run of section 2, from three
+random register states and from all ones, on the synthesized and on the
+final netlist of each level. At the top the final netlist of the top is
+simulated with the tiles as their RTL. At the tile the same testbench runs
+with every one of the twelve tiles bound to the tile's final netlist and
+the top as RTL. Both use the kit's cell models without delays. The
+workload run asserts the report budget of 14,000 cycles itself, so a pass
+proves the budget on each final netlist. The table gives the figures
+that the final-netlist runs printed, beside the RTL run.
+
+====================================  ==============  =============  =====================
+Run                                   report_cycles   tone_cycles    Source
+====================================  ==============  =============  =====================
+RTL, ``test=workload``                8,094           839            bench, P16 sign-off
+Top final netlist, tiles as RTL       8,094           839            gatesim/final, P16
+Tile final netlist in all 12 tiles    8,094           839            gatesim/final, T25
+====================================  ==============  =============  =====================
+
+The budget check was seen to fail: ``scripts/budget_probe.sh`` builds the
+testbench with the budget cut to 8,000 cycles, and ``test=workload`` then
+ends with ``report took 8094 cycles, budget 8000``.
+
+Both final netlists are also proved equal to the synthesized netlist and
+to the RTL by sign-off's equiv and rtl checks, with ``scan_en`` and
+``test_mode`` at 0. The scan chains of both final netlists are flushed
+together in a two-state simulation (section 8).
+
+The following were not run on the final netlists: a simulation with cell
+and wire delays (SDF), a four-state simulation (the reset check of
+section 6 runs on the RTL only), a functional run with both levels at gate
+level at once, and any test with ``test_mode`` high beyond the scan flush.
+

@@ -59,7 +59,7 @@ manifest=$OUT/MANIFEST
     echo "# commit $commit, run started $started, finished $(date -u +%FT%TZ)"
     for level in bfe_tile bfe_top; do
         stamp=build/$level/8_final.stamp
-        echo "# $level final stage: $(date -u -r "$stamp" +%FT%TZ 2>/dev/null || echo unknown)"
+        echo "# $level final stage: $(date -u -r "$stamp" +%FT%TZ 2>/dev/null || echo unknown), input digest $(cut -c1-16 "$stamp" 2>/dev/null || echo unknown)"
     done
     echo "# sha256                                                           bytes      file"
     (cd "$OUT" && find bfe_tile bfe_top -type f | sort | while read -r file; do
