@@ -594,4 +594,52 @@ if {[llength $alone_hold] && [llength $flat_hold]} {
     fail "paths: no register-to-register hold path in the tile"
 }
 
+# ----------------------------------------------------------------------------
+# Register file of each tile
+# ----------------------------------------------------------------------------
+# Read paths start at the 1,024 entry flops, write paths end at them or at
+# the enables of the entries' clock gates, as in the tile's own report.
+# Reported in the functional mode at SS alone.
+proc regfile_report {} {
+    set prefix [setting FLAT_REGFILE_PREFIX u_regfile/g_entry]
+    set enables_all [get_pins -quiet -hierarchical *u_regfile/g_entry*.u_gate/u_icg/ENA]
+    puts "\nRegister file in each tile (ps)"
+    puts [format "  %-17s %6s %10s %10s %10s %10s %10s %10s" tile flops read_setup write_setup enable_setup \
+        read_hold write_hold enable_hold]
+    foreach tile $::tiles {
+        set entries {}
+        foreach cell [dict get $::registers $tile] {
+            if {[string first "$tile/$prefix" [get_full_name $cell]] == 0} {
+                lappend entries $cell
+            }
+        }
+        set enables {}
+        foreach pin $enables_all {
+            if {[string first "$tile/$prefix" [get_full_name $pin]] == 0} {
+                lappend enables $pin
+            }
+        }
+        if {[llength $entries] != 1024 || ![llength $enables]} {
+            fail "regfile: $tile has [llength $entries] entry flops and [llength $enables] gate enables under $prefix, expected 1024 and some"
+            continue
+        }
+        set row {}
+        foreach side {max min} {
+            foreach arguments [list [list -from $entries] [list -to $entries] [list -to $enables]] {
+                set found [worst_path $side {*}$arguments]
+                lappend row [slack_text $found]
+                if {![llength $found]} {
+                    fail "regfile: $tile has no [expr {$side eq "max" ? "setup" : "hold"}] path [lindex $arguments 0]"
+                } elseif {[lindex $found 0] < 0} {
+                    fail [format "regfile: %s slack %.1f ps from %s to %s" $tile {*}$found]
+                }
+            }
+        }
+        puts [format "  %-17s %6d %10s %10s %10s %10s %10s %10s" $tile [llength $entries] {*}$row]
+    }
+}
+if {$corner eq "SS" && $mode eq "func"} {
+    regfile_report
+}
+
 finish
