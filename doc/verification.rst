@@ -391,14 +391,15 @@ with every one of the twelve tiles bound to the tile's final netlist and
 the top as RTL. Both use the kit's cell models without delays. The
 workload run asserts the report budget of 14,000 cycles itself, so a pass
 proves the budget on each final netlist. The table gives the figures
-that the final-netlist runs printed, beside the RTL run.
+that the final-netlist runs of the clean sign-off run C1 printed (four
+seeds each, all equal), beside the RTL run.
 
 ====================================  ==============  =============  =====================
 Run                                   report_cycles   tone_cycles    Source
 ====================================  ==============  =============  =====================
-RTL, ``test=workload``                8,094           839            bench, P16 sign-off
-Top final netlist, tiles as RTL       8,094           839            gatesim/final, P16
-Tile final netlist in all 12 tiles    8,094           839            gatesim/final, T25
+RTL, ``test=workload``                8,094           839            bench, C1
+Top final netlist, tiles as RTL       8,094           839            gatesim/final, C1
+Tile final netlist in all 12 tiles    8,094           839            gatesim/final, C1
 ====================================  ==============  =============  =====================
 
 The budget check was seen to fail: ``scripts/budget_probe.sh`` builds the

@@ -70,7 +70,9 @@ P12    top     placed                16,242  52.6%  0.0          0             -
 P13    top     final (trial)         --      --     -49.3        -0.269        -19.7      0     0    --         top_cts_first.rst
 P14    top     final, signoff run    24,005  52.6%  +12.6        0             -6.0       0     0    3,710      top_route_make.rst
 P15    top     final, signoff run    25,408  --     +58.6        0             +5.9       0     0    3,852      top_clock_P15.rst
-P16    top     touch-up again        --      --     +58.6        0             +5.9       0     0    --         top_hold_P15.rst
+P16    top     release signoff run   25,408  --     +58.6        0             +5.9       0     0    3,852      top_hold_P15.rst
+C1     tile    clean make signoff    74,522  54.4%  +3.6         0             +3.5       --    0    8,317      clean_signoff_C1.rst
+C1     top     clean make signoff    25,426  52.8%  +59.7        0             +4.4       0     0    3,853      clean_signoff_C1.rst
 =====  ======  ====================  ======  =====  ===========  ============  =========  ====  ===  =========  ===============================
 
 The RTL changed between runs (the tile between T3 and T7, the top before
@@ -82,34 +84,32 @@ check_floorplan_bad_input.rst.
 2 Current state
 ===============
 
-The tile's current run is T24, which passed a whole sign-off run
-(``runs/signoff/bfe_tile_T24.txt``): 74.5 thousand cells, 8,317 um2 of cell
-area, 54.4% utilization and 1.9% of its cells in SLVT, with setup met by
-3.6 ps and hold by 7.6 ps. Its ECO path is recorded in
-tile_route_first.rst.
+The current databases are those of C1, one ``make signoff`` from an empty
+``build/`` at commit ``f928175`` (``clean_signoff_C1.rst``). Both levels
+gave SIGNOFF PASS, and the project's reports passed on them. The tile came
+out as the same design as T25. The top differs slightly from P16, because
+its placement's last step mirrored four cells fewer from the same input.
+C1 has setup met by 59.7 ps and hold by 4.4 ps at SS, 7.1 ps at TT and
+6.3 ps at FF (sign-off's figures), with port-register skew of 44.6 ps at
+SS and clock-pin slew of 47.3 ps at TT.
 
-The tile was built again from its ECO as T25 after the ECO's naming fix,
-and came out as the same files as T24 (``top_hold_P15.rst``). It passed a
-whole sign-off run again.
+P16 was the first top to pass a whole sign-off run, with ``--release``
+(``runs/signoff/bfe_top_release_P16.txt``), and T25 passed the tile's
+(``runs/signoff/bfe_tile_release_T25.txt``). The hand-off of release 1.0
+is built from C1 (``handoff_views.rst``), whose own release runs are
+listed in the README.
 
-The top's current run is P15, built by ``make top-gds`` on the views of
-T25 with the port-register and SRAM taps, the tree-stage leaf split and the
-new chain order (``top_clock_P15.rst``, ``top_scan_stitch_P15.rst``). Its
-whole sign-off run passed 27 checks, hold, port-register skew (44.9 ps at
-SS) and clock-pin slew (48.5 ps at TT) among them, and failed electrical
-on one output port's slew and crossings on the chain heads, for which the
-configuration gained an entry after the run (``top_hold_P15.rst``). Setup
-is met by 58.6 ps. From make's placement to GDS the top took 91 minutes on
-8 threads, and its whole sign-off run took 75 minutes, most of it DRC.
-
-The pictures ``bfe_tile_place.png``, ``bfe_top_place.png`` and
-``bfe_top_route.png`` show the placed levels and the routed top.
+The pictures ``bfe_tile_units.png`` and ``bfe_top_units.png``
+(``layout_pictures.rst``) show the routed levels with their units. The
+older pictures ``bfe_tile_place.png``, ``bfe_top_place.png`` and
+``bfe_top_route.png`` show the placed levels and the routed top of P15.
 
 3 Not checked
 =============
 
-P15's port slew miss is mended in P16, which is P15 with the touch-up run
-again. P16 passed a sign-off run limited to the timing, constraint and
-logic checks, and has not had a whole run. Figures that rest on the SRAMs' typical-only
-views are estimates. The DRC of the top drew 792 of its 3,960 windows, as
-signoff chooses them.
+Figures that rest on the SRAMs' typical-only views are estimates. The DRC
+of the top drew 792 of its 3,960 windows, as sign-off chooses them. The
+top's placement is not repeatable from run to run
+(``clean_signoff_C1.rst`` 4), so a clean build of the current checkout
+can give a top whose views differ from the committed ones by up to about
+5 ps, which fails the rebuilt check.
