@@ -111,9 +111,13 @@ digests) and logged the same figures up to the last step, where
 ``optimize_mirroring`` mirrored 6,314 cells against P15's 6,318. Every
 later stage differs slightly from P16: the touch-up reported hold of
 +4.4 ps at SS, +7.1 ps at TT and +6.3 ps at FF (P16: +9.8, +7.4 and
-+5.9 ps). Two runs of the same placement steps from C1's repaired
-database at four threads both mirrored 6,319 cells, so the difference was
-not reproduced at that thread count and its cause was not found.
++5.9 ps). The last placement steps (timing repair, electrical repair,
+legalization and mirroring) were run four times more in sessions that read
+C1's saved database from before them (``4_2_repair.odb``), twice at four
+threads and twice at eight. All four mirrored 6,319 cells, neither C1's
+6,314 nor P15's 6,318, so those steps repeat from a saved database, but
+the sessions do not start from the same state as the placement stage. The
+cause of the difference between P15 and C1 was not found.
 
 The top's timing views of C1 were written with ``flow/scripts/top_views.tcl``
 from the current checkout and compared with the committed views of P16
