@@ -9,8 +9,8 @@ Unit pictures of the routed levels
 1 Pictures
 ==========
 
-``bfe_tile_units.png`` shows the routed tile of run T25 and
-``bfe_top_units.png`` the routed top of run P16, each with its placed cells
+``bfe_tile_units.png`` shows the routed tile and
+``bfe_top_units.png`` the routed top of the clean run C1, each with its placed cells
 coloured by unit. Both are drawn by ``scripts/unit_picture.py`` through
 ``make pictures`` (``scripts/pictures.mk``), which reads the DEF that the
 final stage writes beside its database. The script reads the DEF and the
@@ -23,8 +23,8 @@ The sources and outputs are listed in the table below.
 =========  ===============================  ======================  ===================  ==========
 Level      DEF read                         Written (UTC)           Picture (pixels)     File size
 =========  ===============================  ======================  ===================  ==========
-bfe_tile   ``build/bfe_tile/8_final.def``   2026-12-25 18:59        1500 x 881           159 KB
-bfe_top    ``build/bfe_top/8_final.def``    2026-12-25 23:10        1500 x 1176          70 KB
+bfe_tile   ``build/bfe_tile/8_final.def``   2026-12-26 01:40        1500 x 881           159 KB
+bfe_top    ``build/bfe_top/8_final.def``    2026-12-26 03:23        1500 x 1176          70 KB
 =========  ===============================  ======================  ===================  ==========
 
 Each picture carries the DEF path and its date in its title, axis ticks in
@@ -77,7 +77,7 @@ hold, repair buffers   --               2,440     --        2,440
 scan lockups           --               4         --        4
 =====================  ===============  ========  ========  ========
 
-The 74,522 cells are those of T25 in the run table. The register file
+The 74,522 cells are those of T25 and C1 in the run table. The register file
 fills the lower left of the tile and the two CORDICs share its upper half.
 Load and drain lie in the south-east corner, and the tile registers along
 the south edge.
@@ -88,9 +88,9 @@ The top's own cells are counted in the table below.
 Unit                   Prefix                               By name   By nets   Total
 =====================  ===================================  ========  ========  ========
 H input                ``u_h_in``                           169       643       812
-load broadcast         ``u_bcast``                          692       1,106     1,798
+load broadcast         ``u_bcast``                          692       1,104     1,796
 tone scheduler         ``u_sched``                          137       501       638
-drain                  ``u_drain``                          312       787       1,099
+drain                  ``u_drain``                          312       789       1,101
 quantizer              ``u_quant``                          388       1,583     1,971
 report                 ``u_report``                         447       1,593     2,040
 SRAM wrappers          ``u_h_store u_v_store u_sv_store``   115       585       700
@@ -100,12 +100,12 @@ crossings, resets      ``u_cdc u_reset_ctrl``               161       478       
 sounding               ``u_sounding``                       30        78        108
 clock tree buffers     --                                   1,113     --        1,113
 trunk, spine buffers   ``clock_root``, ``clock_trunk`` ...  48        --        48
-hold, repair buffers   --                                   12,882    --        12,882
+hold, repair buffers   --                                   12,900    --        12,900
 scan lockups           --                                   5         --        5
 =====================  ===================================  ========  ========  ========
 
-The 25,408 standard cells equal the count given for P15 in the run table
-(P16 has no count there), and no numbered cell of either level is left
+The 25,426 standard cells equal the count given for C1 in the run table,
+and no numbered cell of either level is left
 without a unit. Of the top's 1,173 clock nets, 49 are driven by the trunk
 buffers or the ``clk`` port. The broadcast and drain registers line the
 south edges of the tile rows, the quantizer, report, APB and crossing logic
