@@ -228,5 +228,17 @@ SS, shift   +321.3 ps  +9.8 ps     --               --
 FF, shift   +544.3 ps  +5.9 ps     --               --
 ==========  =========  ==========  ===============  ===============
 
-The chain-head acceptance inside a tile has not been seen to fail on a bad
-input, such as a tile SI pin driven by another start point.
+7 Chain head inside a tile on a bad input
+=========================================
+
+The chain-head acceptance inside a tile was run on a bad input in the
+following session. A copy of C1's top netlist had the ``scan_in[3]`` pin of
+``g_tile[0].u_tile`` moved from its port's net to an undriven wire, and
+flat timing ran on it at SS in func (``FLAT_TOP_NETLIST``). The head of
+chain 3 then had no start point and was not accepted::
+
+    check_setup    8 items at the top's own level with a reason, 0 without, 1 inside tiles
+    FAIL  constraints: unconstrained endpoints, g_tile[0].u_tile/u_drain/dr_data[10]$_SDFFE_PP0P_/SI
+
+A head driven by another start point, such as a register of the top, was
+not tried.

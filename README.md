@@ -108,6 +108,8 @@ Closed:
 - Register file figures for each of the twelve tile instances from the
   flat run (`runs/regfile_tiles_s9.rst`), and unit pictures of both levels
   (`runs/layout_pictures.rst`).
+- Flat timing's acceptance of chain heads inside the first tile, seen
+  failing on a head with no driver (`runs/flat_timing_s8.rst` 7).
 
 Open:
 - The top's placement is not repeatable from run to run. From the same
@@ -124,8 +126,6 @@ Open:
   instead of the plan's short early branch (R6 in `doc/design_review.rst`).
 - Four mutant survivors are listed by sign-off as notes, and no better test
   was written for them.
-- Flat timing's acceptance of chain heads inside the first tile was not
-  seen to fail on a bad input.
 - The SRAM views are typical only, so SRAM path slack, the top's power and
   its static drop are estimates. ASAP7 has no LVS deck, so LVS traced the
   layout to the cells' pins, and the top's DRC ran on 792 of its 3,960
