@@ -58,7 +58,7 @@ Sign-off's own lines are in `runs/signoff/bfe_tile_C1.txt` and
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its databases are those of C1,
+Release 1.0 is commit `3358cf8` (tag `v1.0`). Its databases are those of C1,
 and `signoff run --release` on them gave SIGNOFF PASS (29 checks) for the
 tile and SIGNOFF PASS (31 checks) for the top (`runs/signoff/bfe_tile_release_C1.txt`,
 `runs/signoff/bfe_top_release_C1.txt`), with the committed views compared
