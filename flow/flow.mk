@@ -30,7 +30,7 @@ TILE_SDC = constraints/bfe_tile.flow.sdc constraints/bfe_tile.common.sdc
 TOP_SDC  = constraints/bfe_top.flow.sdc constraints/bfe_top.common.sdc
 
 SETUP    = flow/scripts/setup.tcl
-PLACE    = flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/port_regions.tcl flow/scripts/report.tcl
+PLACE    = flow/scripts/place.tcl flow/scripts/place_mirror.tcl flow/scripts/scan_stitch.tcl flow/scripts/port_regions.tcl flow/scripts/report.tcl
 
 # The top is built on the tile's hand-off views from its routed database.
 TILE_VIEWS = $(TILE)/views/bfe_tile.lef $(TILE)/views/bfe_tile_ss.lib $(TILE)/views/bfe_tile_tt.lib $(TILE)/views/bfe_tile_ff.lib
@@ -69,7 +69,8 @@ tile-place: tile-scan
 	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
 	$(STAGE) $(TILE)/4_place.stamp $(TILE)/4_place.odb \
 	    $(TILE)/3_scan.odb $(TILE_SDC) $(SETUP) $(PLACE) flow/bfe_tile/settings.tcl flow/scripts/bfe_tile_chains.tcl flow/scripts/bfe_tile_regions.tcl -- \
-	    env FLOW_LEVEL=bfe_tile $(OPENROAD) -log $(TILE)/4_place.log flow/scripts/place.tcl
+	    sh -c 'env FLOW_LEVEL=bfe_tile $(OPENROAD) -log $(TILE)/4_place.log flow/scripts/place.tcl && \
+	        env FLOW_LEVEL=bfe_tile $(OPENROAD) -log $(TILE)/4_mirror.log flow/scripts/place_mirror.tcl'
 
 # A placed estimate of the tile's views, for the early sign-off of the top's
 # netlist before the tile is routed. Figures that rest on it are estimates.
@@ -118,7 +119,8 @@ top-place: top-scan
 	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
 	$(STAGE) $(TOP)/4_place.stamp $(TOP)/4_place.odb \
 	    $(TOP)/3_scan.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(PLACE) flow/bfe_top/settings.tcl flow/scripts/bfe_top_chains.tcl flow/scripts/bfe_top_regions.tcl flow/scripts/bfe_top_latency.tcl -- \
-	    env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/4_place.log flow/scripts/place.tcl
+	    sh -c 'env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/4_place.log flow/scripts/place.tcl && \
+	        env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/4_mirror.log flow/scripts/place_mirror.tcl'
 
 # ----------------------------------------------------------------------------
 # Checks and pictures

@@ -59,8 +59,4 @@ repair_timing -setup -repair_tns 100 -max_utilization [expr {100 * $utilization_
 # their nets break the slew limit again.
 repair_design
 detailed_placement -max_displacement $max_displacement
-optimize_mirroring
-check_placement
-
-write_stage 4_place
-source flow/scripts/report.tcl
+write_stage 4_3_legal

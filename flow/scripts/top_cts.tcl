@@ -525,10 +525,4 @@ repair_timing -hold -hold_margin 10.0 -max_utilization [expr {100 * $utilization
 unset_dont_use $slvt
 
 detailed_placement -max_displacement $max_displacement
-optimize_mirroring
-check_placement
-
-write_stage 5_cts
-estimate_parasitics -placement
-report_stage 5_cts $corners
-report_clock_groups $build/5_cts.clock.rpt $corners
+write_stage 5_cts_legal
