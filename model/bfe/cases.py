@@ -2,6 +2,7 @@
 #  cases.py   Soundings, expected outputs and case files
 # ----------------------------------------------------------------------------
 
+import math
 import os
 
 import numpy as np
@@ -26,6 +27,9 @@ CONFIGS = {
 # tone index of each special tone in the workload sounding
 SPECIAL = {9: "zero", 23: "full_scale", 40: "full_scale_positive", 57: "rank_one",
            71: "rank_two", 88: "invariant_block", 101: "invariant_mixed", 113: "identity"}
+
+# tone index of each special tone in the second sounding
+SECOND_SPECIAL = {0: "swapped_pairs"}
 
 
 # ----------------------------------------------------------------------------
@@ -78,6 +82,15 @@ def special_tone(kind, rng):
         return to_q15(q @ h @ q.conj().T, 16000)
     if kind == "identity":
         return to_q15(np.eye(4, dtype=complex), 8000)
+    if kind == "swapped_pairs":
+        # V stays a phased permutation, so its elements keep unit magnitude
+        # and one of them is driven past -1 and saturated in the last sweep
+        cells = [[(0, 0)] * 4 for _ in range(4)]
+        for row, column, magnitude, degrees in ((0, 1, 16000, 315), (1, 0, 12000, 45),
+                                                (2, 3, 8000, 90), (3, 2, 4000, 195)):
+            angle = math.radians(degrees)
+            cells[row][column] = (round(magnitude * math.cos(angle)), round(magnitude * math.sin(angle)))
+        return cells
     raise ValueError(kind)
 
 
@@ -89,7 +102,10 @@ def sounding(name):
             tones[index] = special_tone(kind, rng)
         return tones
     rng = np.random.default_rng(SECOND_SEED)
-    return [random_tone(rng) for _ in range(TONES)]
+    tones = [random_tone(rng) for _ in range(TONES)]
+    for index, kind in SECOND_SPECIAL.items():
+        tones[index] = special_tone(kind, rng)
+    return tones
 
 
 # ----------------------------------------------------------------------------
