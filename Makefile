@@ -67,21 +67,23 @@ ci: test mutants early check-floorplan scan-shift
 # project's own reports run side by side once the top is built. Every check
 # runs even after one has failed, and the target fails if any did. Thread
 # counts are pinned: 8 for the flow (FLOW_THREADS), 6 for the tile's sign-off
-# beside it, 8 for the top's sign-off beside the reports.
+# beside it, 8 for the top's sign-off beside the reports. SIGNOFF_FLAGS=--release
+# applies the release bars to both levels' runs.
 SIGNOFF_TILE_JOBS ?= 6
 SIGNOFF_TOP_JOBS  ?= 8
+SIGNOFF_FLAGS     ?=
 
 signoff:
 	$(MAKE) -k -j 3 signoff-tile signoff-top signoff-reports
 
 signoff-tile: tile-gds tile-views
 	@echo "signoff-tile: start $$(date -u +%FT%TZ)"
-	signoff run signoff/bfe_tile.toml -j $(SIGNOFF_TILE_JOBS) --out build/signoff/bfe_tile
+	signoff run signoff/bfe_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TILE_JOBS) --out build/signoff/bfe_tile
 	@echo "signoff-tile: end $$(date -u +%FT%TZ)"
 
 signoff-top: tile-gds tile-views top-gds top-views
 	@echo "signoff-top: start $$(date -u +%FT%TZ)"
-	signoff run signoff/bfe_top.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/bfe_top
+	signoff run signoff/bfe_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_JOBS) --out build/signoff/bfe_top
 	@echo "signoff-top: end $$(date -u +%FT%TZ)"
 
 signoff-reports: tile-gds tile-views top-gds
