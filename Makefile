@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 THREADS ?= 8
 
-.PHONY: all cases check-model xcheck scan-shift scan-shift-top test bench-top bench-tile mutants early ci signoff signoff-tile signoff-top signoff-reports handoff clean
+.PHONY: all cases check-model xcheck survivors scan-shift scan-shift-top test bench-top bench-tile mutants early ci signoff signoff-tile signoff-top signoff-reports handoff clean
 
 all: test
 
@@ -36,6 +36,9 @@ mutants:
 
 xcheck:
 	./scripts/xcheck.sh
+
+survivors:
+	./tests/survivors/run.sh
 
 test: check-model xcheck bench-top bench-tile
 

@@ -44,8 +44,10 @@ File                              Content
 
 Two cases are used. ``workload`` has random channels and the model's special
 tones, with reports at Nb 4, 5, 6 and 8 (sweep limit 4), at sweep limits 1
-and 6 (Nb 8), and at threshold 48 (Nb 8). ``second`` has other random
-channels, with reports at Nb 8 and 5.
+and 6 (Nb 8), and at threshold 48 (Nb 8). ``second`` is another random
+sounding whose tone 0 is replaced by a special tone (swapped pairs) that
+drives one imaginary part of V to -32769 before the writeback saturates it.
+It has reports at Nb 8 and 5.
 
 Most soundings are sent in another tone order. Every tone is computed on its
 own, so the expected report is the model's report with each tone's 32 x Nb
@@ -272,40 +274,289 @@ Figure               Definition
 All runs together must simulate in under 40 s on the full design,
 because gate-level and mutant checks repeat them many times. The table gives
 each run's simulated time and its Verilator wall time as measured by
-``signoff run signoff/bfe_top.toml --only design,bench``. The number after a
-run's name is its seed. Wall times vary with the load on the machine, and two
-measurements gave totals of 13.5 s and 16.0 s with 16 tiles. With 12 tiles
-and the restructured top (commit a05a202) signoff reports 29 s for the bench
-check, build included.
+``signoff run signoff/bfe_top.toml --only design,bench -j 4`` on the tree
+after commit 44d9a25, with the case files of section 5. The number after a
+run's name is its seed. Wall times vary with the load on the machine. The
+same command reported 66 s for the design and bench checks together, build
+included.
 
 ==========================  ==============  ==============
 Run                         Simulated (us)  Wall time (s)
 ==========================  ==============  ==============
-``test=workload``           15              0.8
-``test=soundings``          46              1.9
-``test=sweeps``             60              2.5
-``test=backpressure``, 1    19              1.3
-``test=apb``                5               0.3
-``test=config``             36              1.6
-``test=framing``            35              2.4
-``test=core_reset``         11              0.5
-``test=apb_reset``          5               0.2
-``test=min_reset``, 1       39              2.1
-``test=backpressure``, 2    16              0.7
-``test=min_reset``, 2       42              1.9
-Total                       329             16.0
+``test=workload``           17.2            0.86
+``test=soundings``          54.9            1.97
+``test=sweeps``             65.2            2.73
+``test=backpressure``, 1    19.6            1.00
+``test=apb``                5.0             0.23
+``test=config``             42.2            1.40
+``test=framing``            41.1            2.31
+``test=core_reset``         14.0            0.71
+``test=apb_reset``          5.4             0.26
+``test=min_reset``, 1       50.0            2.28
+``test=backpressure``, 2    20.2            0.96
+``test=min_reset``, 2       52.4            1.72
+Total                       387.2           16.4
 ==========================  ==============  ==============
 
 5 Coverage and mutants
 ======================
 
-On the RTL of commit a05a202 the runs reach 100% of the lines and 99.5% of the
-branches (``signoff run signoff/bfe_top.toml --only coverage``). Mutant
-testing at commit befa063 caught 96.7% of the drawn mutants and 80% of the
-control mutants at the top, and 90% and 95% at the tile. The survivors change
-no output in any run (for example the sweep counter's increment in one tile,
-whose effect another mutant of the same counter shows). ``make mutants`` runs
-both levels.
+On the RTL after commit 44d9a25 the runs reach 100% of the lines and
+99.7% of the branches (``signoff run signoff/bfe_top.toml --only
+coverage``). Mutant testing catches 96.7% of the drawn mutants and 85% of the
+control mutants at the top, and 93.3% and 95% at the tile
+(``signoff run signoff/bfe_top.toml --only mutants -j 4`` and the same with
+``signoff/bfe_tile.toml``). The tile's mutants are simulated in
+``dut.g_tile[0].u_tile``. ``make mutants`` runs both levels.
+
+Commit 44d9a25 left the eight survivors of the table. Survivor 14 is now
+caught by the testbench (5.1), and survivor 25 is proved by arithmetic (5.2).
+For the other six, sections 5.3 to 5.8 give written arguments that the mutant
+changes no output of ``bfe_top``. These arguments are not formal proofs. They
+are checked by the simulations of ``tests/survivors/run.sh``, which cover only
+the stimulus described below. A formal attempt on survivor 95 (SymbiYosys,
+``abc pdr``, on the load unit, sequencer and drain of one tile) ran 25 minutes
+without a result and was stopped. The sign-off command cannot finish its own
+proof on a design of this size, so it still counts all seven as survivors. The
+numbers are those of the mutant draw.
+
+=====  ===  ==============================  ===================================  ============================
+Level  No.  Place                           Change                               Status
+=====  ===  ==============================  ===================================  ============================
+top    25   bfe_cordic.v:95, g_tile[6]      Bit 0 of the partial sum of          Proof, 5.2
+                                            y_product stuck at 0
+top    93   bfe_pair_seq.v:314, g_tile[1]   ``sweep + 3'd0`` when the last       Argument, 5.3
+                                            sweep ends
+top    102  bfe_pair_seq.v:372, g_tile[3]   ``taken == 2'd1`` inverted for       Argument, 5.4
+                                            w1_round
+top    103  bfe_tile_load.v:55, g_tile[4]   ``state == ACCEPT`` stuck at 1 in    Argument, 5.5
+                                            accepting
+tile   5    bfe_regfile.v:44, entry 26      Port 3 compared with 24 instead of   Argument, 5.6
+                                            26 for the real half
+tile   14   bfe_round.v:17, u_round_3       Negative limit ``16'h9000`` in       Caught, 5.1
+                                            writeback lane 3
+tile   27   bfe_pair_seq.v, stage_valid     Reset write of stage 8 sent to the   Not reached at the top, 5.7
+                                            absent word 12
+tile   95   bfe_pair_seq.v:292              ``state == IDLE`` stuck at 1 in      Argument, 5.8
+                                            load_round
+=====  ===  ==============================  ===================================  ============================
+
+``tests/survivors/run.sh`` makes each mutant copy, and each faulty copy that
+shows that a comparison can fail, at run time from the committed RTL by an
+exact text substitution (``tests/survivors/mutants.py``). A substitution that
+does not match exactly once stops the script. Every item prints the copy, what
+was compared and whether it was the same or differed, and the script ends with
+``SURVIVORS PASS`` only if every item gives its expected result. It is not part
+of CI or of the sign-off bench, and ``make survivors`` runs it. Its three
+simulations are listed in the table.
+
+==================  ==========================================  ==========================================
+Simulation          Stimulus and comparison                     Not covered
+==================  ==========================================  ==========================================
+``seq_tb.sv``       ``bfe_pair_seq`` beside a copy with the     The rest of the tile. Reset cuts only at
+                    same inputs, every output compared in       sweep limit 4 and every seventh cycle.
+                    every cycle (Icarus, four-state). Sweep     start only in IDLE, so mutant 95 is never
+                    limits 0 to 7 with below first high after   triggered here. sweep_limit is never
+                    each possible test or never, twice with     changed during a tone.
+                    other gaps, then 186 tones cut by a reset
+                    of one to three cycles at every seventh of
+                    their first 1,300 cycles, each followed by
+                    a whole tone (266,731 cycles). It also
+                    records the issue pattern and the port-3
+                    writes of the unchanged module.
+``tile_tb.sv``      ``bfe_tile`` beside a copy with mutant 27,  Other tones and reset lengths, sweep
+                    and beside an unchanged copy (Verilator).   limits other than 4, nonzero thresholds,
+                    Tone 5 is loaded, rst_n is low for one      drain backpressure.
+                    cycle at each of 140 delays, and tone 6
+                    follows with beat 0 in the first cycle
+                    after it and beat 1 after one or two idle
+                    cycles (280 trials).
+``tile_probe.sv``   Bound into every tile of the testbench for  Any traffic beyond the 12 runs. The
+                    its 12 runs (Verilator). Counts load beats  probe watches the conditions under which
+                    that reach the load unit outside ACCEPT     the mutants act, not the mutants, and is
+                    (103) and starts that reach the sequencer   two-state.
+                    outside IDLE (95).
+==================  ==========================================  ==========================================
+
+The hazards of ``bfe_pair_seq`` are fixed latencies, so its issue pattern
+depends on no data, only on the sweep limit and on the DECIDE state at which
+below first rises, which ends the tone. ``seq_tb.sv`` runs every such pattern,
+and this is what "every issue pattern" means in 5.4 and 5.6. The faulty copies
+are listed in the next table.
+
+==============  ================================================================
+Copy            Change
+==============  ================================================================
+bad 317         No sweep increment at line 317 of ``bfe_pair_seq``
+bad 102         w1_round advanced on a single issue
+bad angle       No angle write from unit 1
+bad single      ``bfe_hazard`` without the half test for real parts
+bad stall       ``bfe_hazard`` without the second element of rotr
+bad port 3      ``bfe_writeback`` without the real-half enable
+bad busy        ``bfe_sched`` never marks a tile busy, and ``bfe_tile_load``
+                never waits for its release
+==============  ================================================================
+
+The items and their results on the RTL after commit 44d9a25 are given in the
+table. A run of the script took 4 min 44 s with three threads, of which the
+two builds of the testbench took about two minutes.
+
+==============  ================================================  ========  ==============
+Copy            Compared                                          Expected  Result
+==============  ================================================  ========  ==============
+mutant 93       Sequencer outputs                                 Same      Same
+mutant 102      Sequencer outputs, w1_round in RUN                Same      Same
+mutant 95       Sequencer outputs                                 Same      Same
+mutant 27       Sequencer outputs                                 Differs   Differs
+mutant 27       Angles read before their first write after a      Same      Same
+                reset
+bad 317         Sequencer outputs                                 Differs   Differs
+bad 102         Sequencer outputs, w1_round in RUN                Differs   Differs
+bad angle       Angles read before their first write              Differs   Differs
+unchanged       Single issues and stalls against 5.4, port-3      Same      Same
+                real writes to entry 24 or 26 (none)
+bad single      Single issues against 5.4                         Differs   Differs
+bad stall       Stalls against 5.4                                Differs   Differs
+bad port 3      Port-3 real writes to entry 24 or 26              Differs   Differs
+mutant 27       Tile ports                                        Differs   25 of 280
+                                                                            trials
+unchanged       Tile ports                                        Same      Same
+unchanged       Load unit state at each beat, sequencer state at  Same      Same, all 12
+                each start, in every tile                                   runs pass
+bad busy        Load unit state at each beat, sequencer state at  Differs   Differs
+                each start
+==============  ================================================  ========  ==============
+
+5.1 Negative saturation in lane 3
+---------------------------------
+
+Lane 3 of ``bfe_writeback`` carries the second element of unit 1, the
+imaginary part of a rotc on unit 1 and d of a tandem operation. The reference
+model, with the values of lane 3 followed, showed that no tone of the cases
+drove it below -32768 before saturation. Tone 0 of the second case
+(``tests/cases/README.rst``) keeps V a phased permutation, so its nonzero
+elements keep unit magnitude, and in the third round of the fourth sweep the
+rotc of V[3][2] on unit 1 (entry 45) gives an imaginary part of -32769, which
+lane 3 saturates to -32768. ``test=soundings`` sends the tone to tile 0 in its
+fourth sounding (Nb 8, tone order), and the random gaps of
+``test=backpressure`` with seed 2 happen to send it there as well. The mutant
+check records the second run, and each fails with the mutant on::
+
+    test=backpressure, seed 2
+    BENCH FAIL t=15707.500 ns: report beat 187 (position 74, tone 0, Nb 5): expected 08408bcd00220000, seen 08408bcd00240000
+
+    test=soundings
+    BENCH FAIL t=29604.500 ns: report beat 3 (position 0, tone 0, Nb 8): expected 000081ff00000000, seen 000090ff00000000
+
+5.2 Survivor 25
+---------------
+
+The four terms of the partial sum are y_wide shifted left by 15, 13, 10 and 7
+bits. Each is a multiple of 2^7, and so is their sum and difference modulo
+2^34. Bit 0 of the partial sum is therefore 0 in every cycle.
+
+5.3 Survivor 93
+---------------
+
+Line 314 is taken only when the last sweep ends, and it also sets segment_sv.
+sweep is read only through at_limit, and at_limit only together with
+sweep_end, which is low while segment_sv is high. In RUN with segment_sv high
+the only branch left leads to IDLE, and segment_sv falls again only on start,
+which clears sweep, or on reset, which clears both. The value written by line
+314 is therefore never read. In ``seq_tb.sv`` the copy with the mutant gives
+the same outputs in every cycle, and the copy without the increment of line
+317 differs.
+
+5.4 Survivor 102
+----------------
+
+w1_round is read only when a single issue moves the second window entry into
+the first. The mutant changes the value loaded into w1_round only in a cycle
+with no window load and no double issue, and only where round_a differs from
+w1_round. Within a round's stream this needs w0 at entry 68, the only place
+where the fetch of w0 + 2 crosses into the next round while w1 (entry 69) does
+not.
+In every issue pattern entries 68 and 69 issue together. Single issues occur
+only at entries 2, 3, 6, 11, 40, 41 and 50 to 53, and stalls only with w0 at
+entries 4, 18, 20, 24, 30, 32, 34, 36 and 50. Outside RUN the next window
+change is a load, which rewrites w1_round. ``seq_tb.sv`` checks the lists of
+single issues and stalls on the unchanged module. With the mutant, w1_round
+differs from that of the unchanged module only outside RUN (371 cycles of the
+run) and every output is the same, whereas advancing w1_round on a single
+issue changes both.
+
+5.5 Survivor 103
+----------------
+
+``bfe_bcast`` raises ld_valid for tile k only for the four beats of a load
+that ``bfe_sched`` assigned to k while k was idle. The scheduler marks k busy
+at the assignment and idle again only on the drain's release of k, which
+follows the tile's dr_last through the column and capture registers. The
+tile's load unit returns to ACCEPT on the edge after dr_last and leaves it only
+after four beats. A core reset or a cancelled sounding resets the scheduler
+and the broadcast before or with the tiles, and after it the first beat needs
+four H beats stored and seven more registers. ld_valid therefore never reaches
+a load unit outside ACCEPT, where the comparison is 1 anyway. The probe of
+``tests/survivors/tile_probe.sv`` sees no such beat in any tile in the 12 runs
+of the testbench, and at least 17 cycles between a tile leaving reset and its
+next beat. It counts nothing before the tile's reset has first acted, because
+the state registers start undefined. With the bad busy copy it counts such
+beats in the workload run. A tile on its own would see the change, since its
+datasheet lets it ignore ld_valid while busy.
+
+5.6 Survivor 5
+--------------
+
+Entry 26 is V[2][2]. With the mutant its real half takes a port-3 real write
+addressed to entry 24 (V[2][0]) and misses one addressed to entry 26. Port 3
+writes the second element of unit 1. In every issue pattern the real halves
+of the two-element V rotations (entries 54 to 69) issue on unit 0 and the
+imaginary halves on unit 1, and a rotr on unit 1 writes its imaginary half
+only. The real writes of port 3 come from vec2 and the tandem operations,
+which address A (entries 5, 7 and 10 to 15 in ``seq_tb.sv``), and the loads
+write port 3 only to column 3 (entries 3, 7, 11, 15, 19, 23, 27 and 31). No
+real write on port 3 addresses entry 24 or 26. ``seq_tb.sv`` decodes the
+writes of the unchanged sequencer through ``bfe_writeback`` and finds no
+port-3 real write to either entry, and finds such writes with the bad port 3
+copy. The register file with the mutant is not simulated, and the load writes
+are taken from the RTL of ``bfe_tile_load``.
+
+5.7 Survivor 27
+---------------
+
+Stage 8 of ``stage_valid`` keeps its valid bits while the tile is in reset and
+passes them to stage 9 on the first edge after it. The operation then in stage
+8 can write its angle during the reset, and two cycles after the reset the
+writeback can store a result under the address and kind of a later operation,
+since those stage registers have no reset. Every round writes each angle
+before it reads it, and every tone rewrites all 32 register-file entries with
+its load beats and its V initialization, so the stray write is harmless unless
+a load beat is written before it. At the top a tile leaves reset two cycles
+after the broadcast when rst_n is released, and six cycles before it after a
+cancelled sounding, and the first load beat needs four stored H beats and
+seven registers more. ``seq_tb.sv`` finds no angle read before its first
+write after a reset with the mutant, and finds such reads with the bad angle
+copy. It also shows that the mutant changes the sequencer's outputs.
+
+At the tile's own ports the mutant is visible. ``tile_tb.sv`` gives different
+outputs at the tile's ports in 25 of its 280 trials, all with two idle cycles
+before beat 1, and none beside an unchanged tile. The tile has no bench of its
+own, so this stays unchecked (section 7).
+
+5.8 Survivor 95
+---------------
+
+After a reset the load unit, the sequencer and the drain are idle, since one
+reset acts on all three. ``bfe_tile_load`` raises start once per tone, in
+NORM, which it reaches only from ACCEPT after four beats, and then waits in
+HOLD for dr_last. The drain is idle until the sequencer raises done, which it
+does as it enters IDLE, and then sends one packet whose dr_last releases the
+load unit. The next start therefore follows the done of the tone before it,
+and the sequencer leaves IDLE only on start. Every start finds the sequencer in
+IDLE, where the comparison is 1 anyway. The probe of 5.5 sees no start
+outside IDLE in the 12 runs, and sees such starts with the bad busy copy. In
+``seq_tb.sv`` the copy with the mutant gives the same outputs, but that bench
+raises start only in IDLE and so never triggers the mutant.
 
 6 Four-state reset check
 ========================
@@ -351,6 +602,10 @@ weakly or not at all.
 - The interrupt and status windows of section 1.4 are wider than the
   datasheet's three cycles of lag, and a design that is slower within them
   passes.
+- Mutants 27 and 103 would show at the tile's own ports (27 as different
+  outputs after a one-cycle reset between tones, 103 as a beat taken while
+  the tile is busy). The tile has no bench of its own, so neither is checked
+  there, and at the top they rest on the arguments of 5.5 and 5.7.
 
 8 Checks beside the testbench
 =============================
