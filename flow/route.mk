@@ -47,7 +47,7 @@ tile-final: tile-touchup
 tile-gds: tile-final
 	@STAGE_SETTINGS="$(VERSIONS)" \
 	$(STAGE) $(TILE)/8_gds.stamp $(TILE)/8_final.gds \
-	    $(TILE)/8_final.def flow/scripts/gds.sh -- \
+	    $(TILE)/8_final.def flow/scripts/gds.sh flow/scripts/gds_dates.py -- \
 	    flow/scripts/gds.sh bfe_tile
 
 # Hand-off views, each corner in a session of its own
@@ -108,7 +108,7 @@ top-final: top-touchup
 top-gds: top-final tile-gds
 	@STAGE_SETTINGS="$(VERSIONS)" \
 	$(STAGE) $(TOP)/8_gds.stamp $(TOP)/8_final.gds \
-	    $(TOP)/8_final.def $(TILE)/8_final.gds $(TILE_VIEWS) flow/scripts/gds.sh -- \
+	    $(TOP)/8_final.def $(TILE)/8_final.gds $(TILE_VIEWS) flow/scripts/gds.sh flow/scripts/gds_dates.py -- \
 	    flow/scripts/gds.sh bfe_top
 
 # Hand-off views, each corner in a session of its own

@@ -46,3 +46,6 @@ if grep -q -i '^\[ERROR\]\|error' "$build/8_gds.log"; then
     echo "gds.sh: errors while streaming $level" >&2
     exit 1
 fi
+
+# Dates cleared, so that equal layouts give equal files
+python3 flow/scripts/gds_dates.py "$build/8_final.gds" | tee -a "$build/8_gds.log"
