@@ -84,7 +84,10 @@ signoff-tile: tile-gds tile-views
 	signoff run signoff/bfe_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TILE_JOBS) --out build/signoff/bfe_tile
 	@echo "signoff-tile: end $$(date -u +%FT%TZ)"
 
-signoff-top: tile-gds tile-views top-gds top-views
+# The top's sign-off waits for the tile's, whose run its levels check reads.
+# When the flow is already built, the three runs started together and the
+# top's sign-off was killed for memory (run C2).
+signoff-top: tile-gds tile-views top-gds top-views | signoff-tile
 	@echo "signoff-top: start $$(date -u +%FT%TZ)"
 	signoff run signoff/bfe_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_JOBS) --out build/signoff/bfe_top
 	@echo "signoff-top: end $$(date -u +%FT%TZ)"
