@@ -73,6 +73,9 @@ P15    top     final, signoff run    25,408  --     +58.6        0             +
 P16    top     release signoff run   25,408  --     +58.6        0             +5.9       0     0    3,852      top_hold_P15.rst
 C1     tile    clean make signoff    74,522  54.4%  +3.6         0             +3.5       --    0    8,317      clean_signoff_C1.rst
 C1     top     clean make signoff    25,426  52.8%  +59.7        0             +4.4       0     0    3,853      clean_signoff_C1.rst
+C2B    top     final (second build)  25,410  52.8%  +60.1        0             +6.7       0     n/r  3,852      top_repeatability_s10.rst
+C2     tile    release make signoff  74,522  54.4%  +3.6         0             +3.5       --    0    8,317      clean_signoff_C2.rst
+C2     top     release run (killed)  25,410  52.8%  --           --            --         0     n/r  3,852      clean_signoff_C2.rst
 =====  ======  ====================  ======  =====  ===========  ============  =========  ====  ===  =========  ===============================
 
 The RTL changed between runs (the tile between T3 and T7, the top before
@@ -84,24 +87,27 @@ check_floorplan_bad_input.rst.
 2 Current state
 ===============
 
-The current databases are those of C1, one ``make signoff`` from an empty
-``build/`` at commit ``f928175`` (``clean_signoff_C1.rst``). Both levels
-gave SIGNOFF PASS, and the project's reports passed on them. The tile came
-out as the same design as T25. The top differs slightly from P16, because
-its placement's last step mirrored four cells fewer from the same input.
-C1 has setup met by 59.7 ps and hold by 4.4 ps at SS, 7.1 ps at TT and
-6.3 ps at FF (sign-off's figures), with port-register skew of 44.6 ps at
-SS and clock-pin slew of 47.3 ps at TT.
+The current databases are those of C2, built from an empty ``build/`` in
+a fresh clone for release 1.0.1 (``clean_signoff_C2.rst``). The tile came
+out as the same design as C1 and T25, byte for byte apart from the GDS
+dates, and passed sign-off with the release bars. The top differs
+slightly from C1, because its placement and tree now mirror cells in
+sessions of their own, and it is byte-identical to a second build, C2B
+(``top_repeatability_s10.rst``), on which sign-off measured setup of
++60.1 ps and hold of +8.8, +7.5 and +6.7 ps at SS, TT and FF. The top's
+release run in C2 was killed for memory and was started again; its
+result was not in at this landing. The project's reports passed on C2.
 
-P16 was the first top to pass a whole sign-off run, with ``--release``
+C1, the clean run behind release 1.0 (``clean_signoff_C1.rst``), passed at
+both levels, but a later clean build at the same commit failed the top's
+rebuilt check, since the top's placement did not repeat then. P16 was the
+first top to pass a whole sign-off run, with ``--release``
 (``runs/signoff/bfe_top_release_P16.txt``), and T25 passed the tile's
-(``runs/signoff/bfe_tile_release_T25.txt``). The hand-off of release 1.0
-is built from C1 (``handoff_views.rst``), whose own release runs are
-listed in the README.
+(``runs/signoff/bfe_tile_release_T25.txt``).
 
 The pictures ``bfe_tile_units.png`` and ``bfe_top_units.png``
-(``layout_pictures.rst``) show the routed levels with their units. The
-older pictures ``bfe_tile_place.png``, ``bfe_top_place.png`` and
+(``layout_pictures.rst``) show the routed levels of C1 with their units.
+The older pictures ``bfe_tile_place.png``, ``bfe_top_place.png`` and
 ``bfe_top_route.png`` show the placed levels and the routed top of P15.
 
 3 Not checked
@@ -109,7 +115,7 @@ older pictures ``bfe_tile_place.png``, ``bfe_top_place.png`` and
 
 Figures that rest on the SRAMs' typical-only views are estimates. The DRC
 of the top drew 792 of its 3,960 windows, as sign-off chooses them. The
-top's placement is not repeatable from run to run
-(``clean_signoff_C1.rst`` 4), so a clean build of the current checkout
-can give a top whose views differ from the committed ones by up to about
-5 ps, which fails the rebuilt check.
+tile's placement and tree stages still mirror and repair in one session,
+and one rebuild of the tile's placement differed from C1
+(``top_repeatability_s10.rst`` 6), so the tile's repeatability rests on
+the clean builds that happened to agree.

@@ -11,21 +11,28 @@ synthesis and the project's own Tcl stages after it.
 
 ![Routed top level with its units, SRAMs and clock trunk](runs/bfe_top_units.png)
 
-The design is **signed off at both levels**. One `make signoff` from an
-empty `build/` at commit `f928175` (run C1, `runs/clean_signoff_C1.rst`)
-rebuilt the tile and the top at full size, 919,690 placed cells with the
-twelve tiles and four SRAM macros, and gave **SIGNOFF PASS** at both levels,
-with the record check comparing against the committed figures. The
-project's own reports (scan flush through both levels, four-state reset,
-layout, register file and flat timing) passed on the same databases. What
-stays open is listed under "Closed and open". Release 1.0 is described
-below.
+The design was **signed off at both levels** in release 1.0 (run C1,
+`runs/clean_signoff_C1.rst`): 919,690 placed cells with the twelve tiles
+and four SRAM macros, **SIGNOFF PASS** at both levels, and the project's
+own reports (scan flush through both levels, four-state reset, layout,
+register file and flat timing) passing on the same databases. A clean
+build at the 1.0 commit later failed the top's rebuilt check, because the
+top's placement did not repeat. Since commit `5e38dd1` it does: two builds
+of the top (C2 and C2B) gave byte-identical databases, netlist, DEF, GDS,
+SPEF and views (`runs/top_repeatability_s10.rst`). Release 1.0.1 is built
+from an empty `build/` (run C2, `runs/clean_signoff_C2.rst`); its tile
+passed sign-off with the release bars, and its top's release run was
+killed for memory and is being run again, so 1.0.1 is not yet tagged.
+What stays open is listed under "Closed and open".
 
 ## Targets and results
 
 Every figure comes from run C1, the clean `make signoff` at commit
-`f928175` (RTL of commit `c0501ef`), unless the row names another source.
-Sign-off's own lines are in `runs/signoff/bfe_tile_C1.txt` and
+`f928175` behind release 1.0 (RTL of commit `c0501ef`), unless the row
+names another source. The tile of C2 is byte-identical to C1's. The top of
+C2 differs slightly from C1's, and the figures that sign-off has measured
+on it (C2B, the same files) are given in `runs/top_repeatability_s10.rst`
+5. Sign-off's own lines are in `runs/signoff/bfe_tile_C1.txt` and
 `runs/signoff/bfe_top_C1.txt`, and every run is recorded in
 `runs/README.rst`.
 
@@ -50,11 +57,29 @@ Sign-off's own lines are in `runs/signoff/bfe_tile_C1.txt` and
 | Outline | 1.1:1, 52% top, 50% tile | 654.912 x 596.160 um, tile 146.880 x 108.540 um | `doc/specification.rst` 8.2 |
 | Channels between tiles | at most 12 um | 9.94 to 10.37 um | `make report-layout` |
 | Tile utilization, SLVT | 50% at start, at most 25% SLVT | 54.4% routed, 1.9% SLVT | `make report-layout` |
-| Coverage | 90% lines and branches | 100% and 99.5% | `signoff` coverage |
-| Mutants | 85% and 70% | top 96.7% and 85%, tile 90% and 95% | `signoff` mutants |
+| Coverage | 90% lines and branches | 100% and 99.7% (C2's tile run) | `signoff` coverage |
+| Mutants | 85% and 70% | top 96.7% and 85%, tile 93.3% and 95% (C2's tile run and the runs of `doc/verification.rst` 5) | `signoff` mutants |
 | Four-state reset | no unknown control output | pass | `make xcheck` |
 | Scan shift | every chain flushes | 5 chains through all 12 tiles, pass on the final databases | `make scan-shift-top` |
-| CI | within 20 minutes | 1,148 s at the previous landing, in a fresh clone with an empty HOME | `.ci/run`, run by the landing |
+| CI | within 20 minutes | 1,220 s at the previous landing, in a fresh clone with an empty HOME | `.ci/run`, run by the landing |
+
+## Release 1.0.1 (not yet tagged)
+
+Release 1.0.1 changes no RTL, limit or check. It runs the cell mirroring
+of the top's placement and tree in sessions of their own, clears the GDS
+dates, commits the top's views of the repeatable build, and adds the test
+and the arguments for the mutant survivors (`doc/verification.rst` 5).
+Its databases are those of C2, built from an empty `build/` at commit
+`5e38dd1` in a fresh clone with the lock beside it (198 min), and then
+checked at commit `46429a9` by `make signoff SIGNOFF_FLAGS=--release` in
+the same clone. Between the two commits no input of a flow stage changed
+except the GDS step, which ran again inside `make signoff`. The tile gave
+SIGNOFF PASS (29 checks) with lock, rebuilt and record comparing. The
+top's run was killed by the kernel for memory 13 minutes in, after its
+lock and rebuilt (4 of 4) checks had passed, because the tile's sign-off,
+the top's and the reports had started together. The project's
+reports passed. The top's release run was started again alone; its result
+and the tag are for the next landing (`runs/clean_signoff_C2.rst`).
 
 ## Release 1.0
 
@@ -62,19 +87,17 @@ Release 1.0 is commit `3358cf8` (tag `v1.0`). Its databases are those of C1,
 and `signoff run --release` on them gave SIGNOFF PASS (29 checks) for the
 tile and SIGNOFF PASS (31 checks) for the top (`runs/signoff/bfe_tile_release_C1.txt`,
 `runs/signoff/bfe_top_release_C1.txt`), with the committed views compared
-by the rebuilt check. Before C1, P16 and T25 had also passed with
-`--release` (`runs/signoff/bfe_top_release_P16.txt`,
-`runs/signoff/bfe_tile_release_T25.txt`).
+by the rebuilt check. A clean build at its own commit does not give the
+same top (see "Closed and open").
 
 `make handoff` writes the hand-off views into `build/handoff`: for each
 level the GDS, final netlist, DEF, SPEF, LEF, Liberty at SS, TT and FF, the
 SDC of the functional and the scan shift mode written resolved, and the
 pin list, named with their checksums in `build/handoff/MANIFEST`. The LEF
-and Liberty views are committed in `views/`, and the pin lists in
-`doc/pins/`. The notes for chip integration are in `doc/integration.rst`.
-GDS, netlists and SPEF stay out of the repository. The manifest's
-checksums name the released files of C1, since a new build of the top can
-differ slightly (see "Closed and open").
+and Liberty views are committed in `views/` (the top's now from C2B), and
+the pin lists in `doc/pins/`. The notes for chip integration are in
+`doc/integration.rst`, with C1's figures. GDS, netlists and SPEF stay out
+of the repository.
 
 ## RTL freeze
 
@@ -90,7 +113,7 @@ Closed:
 - Specification, interface datasheet, integration notes and review table
   (`doc/`), bit-accurate reference model and its cases (`model/`,
   `tests/cases/`).
-- RTL at both levels, every bench run passing, full line and 99.5% branch
+- RTL at both levels, every bench run passing, full line and 99.7% branch
   coverage, mutants above both bars, four-state reset check, and the report
   budget asserted by the workload run on the RTL and on both final netlists
   (`doc/verification.rst` 9), seen failing on a lowered budget
@@ -110,22 +133,47 @@ Closed:
   (`runs/layout_pictures.rst`).
 - Flat timing's acceptance of chain heads inside the first tile, seen
   failing on a head with no driver (`runs/flat_timing_s8.rst` 7).
+- Release 1.0 did not rebuild to its own sign-off. Built again from an
+  empty `build/` at its own commit (`44d9a25`, the 1.0 commit plus the
+  README line naming it), the tile passed and the top failed the rebuilt
+  check alone: its Liberty views differed from the committed ones of C1 in
+  841 to 853 entries (8.4 ps in the setup constraint of `apb_penable` at
+  SS, for example), because its placement mirrored
+  6,317 cells where C1's had mirrored 6,314 from the same input. The cause
+  was `optimize_mirroring` run in the session in which `repair_design` had
+  inserted buffers: from byte-equal databases it chose different edge cells
+  in each run, while from a freshly read database it repeats. Since commit
+  `5e38dd1` the top's placement and tree stages mirror in sessions of their
+  own, and two builds of the top (C2 and C2B) were byte-identical from
+  synthesis to views, GDS included once its dates are cleared
+  (`runs/top_repeatability_s10.rst`). In C2, built from an empty
+  `build/`, the top's rebuilt check passed against the committed views.
+- Mutant survivors of 1.0: survivor 14 (negative saturation in writeback
+  lane 3) is caught by a new special tone of the second sounding; the
+  others have a proof or written arguments checked by `make survivors`
+  (`doc/verification.rst` 5).
 
 Open:
-- The top's placement is not repeatable from run to run. From the same
-  input, P15 and C1 differ at the last placement step (6,318 and 6,314
-  cells mirrored), and every later stage differs slightly. The cause was
-  not found. A clean build of the current checkout can therefore give top
-  views that differ from the committed ones by up to about 5 ps, and then
-  the top's rebuilt check fails (`runs/clean_signoff_C1.rst` 4).
+- Release 1.0.1 is not tagged. Its top's release run in C2 was killed for
+  memory, and the run started again alone had not ended at this landing
+  (`runs/clean_signoff_C2.rst` 3).
+- The tile's place and tree stages still run their repairs and the tree's
+  mirroring in one session. Every clean build gave the same tile, but one
+  rebuild of the tile's placement beside another build differed from C1 in
+  52 bytes of its legal database (equal DEF and netlist) and then in its
+  tree (29,179 cells mirrored against 29,180). Its cause was not found
+  (`runs/top_repeatability_s10.rst` 6).
 - Thin margins, all met: port-register skew 44.6 ps against 50 ps at SS,
   the worst slew 314.5 ps against 320 ps at SS, tile setup +3.6 ps and tile
   hold +3.5 ps at FF (an input path; the flat run's worst hold at FF is
   +6.3 ps).
 - The port branch is balanced at the array's latency, with no step,
   instead of the plan's short early branch (R6 in `doc/design_review.rst`).
-- Four mutant survivors are listed by sign-off as notes, and no better test
-  was written for them.
+- Seven mutant survivors remain in sign-off's count. Survivor 25 is proved
+  equivalent by arithmetic, five have written arguments checked by
+  simulation (`make survivors`), and 27 changes only the tile's own outputs
+  in a way the top never drives (`doc/verification.rst` 5). The tile has no
+  bench of its own.
 - The SRAM views are typical only, so SRAM path slack, the top's power and
   its static drop are estimates. ASAP7 has no LVS deck, so LVS traced the
   layout to the cells' pins, and the top's DRC ran on 792 of its 3,960
@@ -147,6 +195,7 @@ Icarus Verilog and Python 3 with NumPy.
 |---|---|
 | `make test` | model self-check, four-state reset check, then `signoff run --only lock,design,bench` at both levels (with coverage at the top) |
 | `make mutants` | mutant testing at both levels |
+| `make survivors` | the simulations behind the mutant survivors' arguments (`tests/survivors/run.sh`, about 5 minutes) |
 | `make tile-place`, `make top-place` | synthesis, floorplan, power grid, scan and placement of one level |
 | `make tile-gds tile-views` | the tile through clock tree, routing, ECO, touch-up and final files, and its hand-off views |
 | `make top-gds top-views` | the top to GDS on the tile's views, and its hand-off views |
@@ -154,11 +203,12 @@ Icarus Verilog and Python 3 with NumPy.
 | `make check-floorplan`, `make xcheck` | floorplan and scan rules on the placed tile, four-state reset check |
 | `make early` | `signoff run --early` on the placed tile and the synthesized top |
 | `make ci` | test, mutants, early, check-floorplan and scan-shift; this is what `.ci/run` calls |
-| `make signoff` | rebuilds both levels, runs `signoff` at both levels and the project's own reports (`signoff-tile`, `signoff-top`, `signoff-reports`) |
+| `make signoff` | rebuilds both levels, runs `signoff` at both levels and the project's own reports (`signoff-tile`, `signoff-top`, `signoff-reports`); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make handoff` | the integration files, views, SDC, pin lists and manifest in `build/handoff` |
 | `make report-layout report-regfile flat-timing` | the project's own layout, register file and flat timing reports |
 | `make pictures` | the unit pictures of both routed levels |
 
 `build/` holds every result and is rebuilt from the committed files. A stage is
 redone only when the content of its inputs changes. Runs repeat exactly at a
-fixed `FLOW_THREADS` (8 for every recorded run).
+fixed `FLOW_THREADS` (8 for every recorded run): `scripts/stage_checksums.sh`
+compares two build folders file by file.
