@@ -46,7 +46,10 @@ second legalization
 after ``optimize_mirroring``     39bab102d2d6    610ae0edc867    (C1 6,314)
 ===============================  ==============  ==============  ==============
 
-Every database is equal up to the last step. ``optimize_mirroring`` then
+``scripts/stage_checksums.sh`` returned status 1 on these two builds, with
+``DIFFERS`` on ``4_place.odb`` and on the last saved step, and status 0 on
+the top files of the two builds of section 5. Every database is equal up
+to the last step. ``optimize_mirroring`` then
 logged the same count in both builds and wrote different placements::
 
     build a:  [INFO DPL-0020] Mirrored 6316 instances
@@ -161,9 +164,8 @@ Top file                    C2              C2B
 ``views/bfe_top_ff.lib``    1eb6fd2efaf0    1eb6fd2efaf0
 ==========================  ==============  ==============
 
-Before the fix the final files of C1 and of the run at ``44d9a25`` differed
-in every line of this table from placement on. C1's views, for comparison,
-were ``405ad0aa5892`` (SS), ``1e4cc4ab6fe3`` (TT) and ``e6d331f19950``
+C1's files differ from these from placement on, since C1 mirrored 6,314
+cells in its placement session. C1's views, for comparison, were ``405ad0aa5892`` (SS), ``1e4cc4ab6fe3`` (TT) and ``e6d331f19950``
 (FF).
 
 The top's views of C2B were committed (commit ``9bf6cd5``), and the record
@@ -188,3 +190,31 @@ Cells mirrored         6,314       6,319
 The touch-up's own report gave the top +82.1 ps of setup at SS (C1:
 +80.9 ps), about 21 ps above sign-off's figure in both builds, so only
 sign-off's figures are compared here.
+
+6 Open
+======
+
+The tile's placement and tree stages were left as they were, since the
+split does not change the tile's placement and every clean build so far
+gave the same tile. One rebuild of the tile shows that the tile is not
+safe either. Build C2B first rebuilt the tile's placement (its stamp had
+changed with ``place.tcl``) while C2 ran its tile synthesis and placement
+beside it. Its ``4_1_global`` and ``4_2_repair`` equalled C1's, and its
+logs and placed report were identical, but its legal placement
+(``4_3_legal.odb``) differed from C2's and C1's in 52 bytes. Its DEF,
+Verilog netlist, instance and net numbering and the pin order of every
+net were equal, so the difference lies in database state that these
+views do not show. Its tree stage then mirrored 29,179 cells against
+29,180 and wrote a different database. C2B was stopped, given C1's tile
+again with the new placement stamp, and built only the top. Two sessions
+that read C2's ``4_2_repair.odb`` and ran the tile's last placement steps
+gave equal databases (``17c5f6e6764b``), but these differ from the
+in-session result (``d8abb860bb15``), so moving those steps into a
+session of their own would change the tile and need its closure and
+sign-off again. That was not done in this release.
+
+The GDS files of two equal layouts differed in their BGNLIB and BGNSTR
+dates alone (810 bytes for the tile of C1 and C2). ``flow/scripts/gds.sh``
+now clears them (``flow/scripts/gds_dates.py``), as KLayout does with its
+timestamps turned off. The script refused a copy of the tile's GDS cut
+after 1,000 bytes (``bad record length 44 at byte 962``, status 1).
