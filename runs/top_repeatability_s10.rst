@@ -139,7 +139,8 @@ Two builds of the whole flow were made with the split scripts, at
   ``build/bfe_top``, 11:44 to 13:42 UTC (118 min for the top).
 
 Every saved database and written file of the top is equal in the two
-builds (``scripts/stage_checksums.sh``, SPEF without its ``*DATE`` line).
+builds (``scripts/stage_checksums.sh``, SPEF without its ``*DATE`` line;
+the 26 files are listed in ``repeatability_s10/top_checksums_C2B_C2.txt``).
 The GDS files were compared after both had been streamed again with their
 dates cleared (see 6). The tile of C2 equals C1's in every file, apart from
 the GDS dates and the new ``4_3_legal.odb`` that C1 did not write.
