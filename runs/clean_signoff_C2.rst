@@ -83,8 +83,9 @@ not in when this record was written, so release 1.0.1 is not tagged.
 The project's reports passed on C2's databases: ``scan_shift_top: PASS``
 (the five chains of ``doc/integration.rst`` 6, unchanged from C1),
 ``XCHECK PASS``, twelve layout sessions, the register file, and flat
-timing at SS and FF in the functional mode and at SS in the shift mode
-(the FF shift session was still running when this record was written).
+timing at SS and FF in both modes. The reports ran from 14:42 to 16:19,
+and ``make signoff`` then ended with status 2, for the killed top run
+alone.
 
 =========  =====  =========  ========  ===========================
 Corner     Mode   Setup WNS  Hold WNS  Tile-internal hold, flat
@@ -93,6 +94,7 @@ Corner     Mode   Setup WNS  Hold WNS  Tile-internal hold, flat
 SS         func   +5.2       +8.8      +1.7
 FF         func   +236.8     +6.7      +0.1
 SS         shift  +320.2     +8.8      -16.9
+FF         shift  +544.6     +6.7      -0.3
 =========  =====  =========  ========  ===========================
 
 The flat hold of +8.8 ps at SS and +6.7 ps at FF equal the hold that
