@@ -75,7 +75,8 @@ C1     tile    clean make signoff    74,522  54.4%  +3.6         0             +
 C1     top     clean make signoff    25,426  52.8%  +59.7        0             +4.4       0     0    3,853      clean_signoff_C1.rst
 C2B    top     final (second build)  25,410  52.8%  +60.1        0             +6.7       0     n/r  3,852      top_repeatability_s10.rst
 C2     tile    release make signoff  74,522  54.4%  +3.6         0             +3.5       --    0    8,317      clean_signoff_C2.rst
-C2     top     release run (killed)  25,410  52.8%  --           --            --         0     n/r  3,852      clean_signoff_C2.rst
+C2     top     release signoff run   25,410  52.8%  +60.1        0             +6.7       0     0    3,852      clean_signoff_C2.rst
+C3     tile    release make signoff  74,522  54.4%  +3.6         0             +3.5       --    0    8,317      clean_signoff_C3.rst
 =====  ======  ====================  ======  =====  ===========  ============  =========  ====  ===  =========  ===============================
 
 The RTL changed between runs (the tile between T3 and T7, the top before
@@ -93,10 +94,12 @@ out as the same design as C1 and T25, byte for byte apart from the GDS
 dates, and passed sign-off with the release bars. The top differs
 slightly from C1, because its placement and tree now mirror cells in
 sessions of their own, and it is byte-identical to a second build, C2B
-(``top_repeatability_s10.rst``), on which sign-off measured setup of
-+60.1 ps and hold of +8.8, +7.5 and +6.7 ps at SS, TT and FF. The top's
-release run in C2 was killed for memory and was started again; its
-result was not in at this landing. The project's reports passed on C2.
+(``top_repeatability_s10.rst``). The top's release run in C2, killed
+for memory and then stopped by a session's end, passed at its third
+start: setup +60.1 ps and hold +8.8, +7.5 and +6.7 ps at SS, TT and FF.
+The project's reports passed on C2. C3, one clean ``make signoff`` at
+``c6c8ff5`` for the release (``clean_signoff_C3.rst``), had passed its
+tile and was building its top at this landing.
 
 C1, the clean run behind release 1.0 (``clean_signoff_C1.rst``), passed at
 both levels, but a later clean build at the same commit failed the top's

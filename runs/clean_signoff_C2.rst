@@ -34,9 +34,9 @@ flag both levels' sign-off runs inside ``make signoff`` are release runs.
 The table gives each stage's wall time as make reported it. C2B built the
 top beside C2's tile until 13:42.
 
-=======================  ========  ========
+=======================  ========  ================================
 Stage                    Tile (s)  Top (s)
-=======================  ========  ========
+=======================  ========  ================================
 Synthesis                60        10
 Floorplan, grid, scan    11        14
 Placement                177       301
@@ -48,8 +48,8 @@ Touch-up                 815       1,647
 Final files              106       164
 GDS (in make signoff)    18        35
 Views                    127       85
-Sign-off                 1,489     killed
-=======================  ========  ========
+Sign-off                 1,489     killed; 6,274 at its third start
+=======================  ========  ================================
 
 3 Results
 =========
@@ -77,8 +77,48 @@ for the tile's (commit ``2e802ca``).
 
 The top's release run was started again at 16:08 UTC in the same clone,
 alone beside the last flat-timing session, as ``make signoff-top
-FLOW_THREADS=8 SIGNOFF_FLAGS=--release`` at ``46429a9``. Its result was
-not in when this record was written, so release 1.0.1 is not tagged.
+FLOW_THREADS=8 SIGNOFF_FLAGS=--release`` at ``46429a9``. It had passed 16
+checks, lock and rebuilt included, with none failed, when the session
+ended and stopped it before its last checks (power, grid, routing and DRC
+among them) had reported.
+
+It was started a third time at 17:08 UTC, in the same clone and at the
+same commit, as ``make signoff-top FLOW_THREADS=8 SIGNOFF_FLAGS=--release
+SIGNOFF_TOP_JOBS=6`` (six jobs, since the clean run C3 built its tile at
+eight threads beside it). It ended at 18:53 UTC, DRC reporting last at
+6,260 s, with::
+
+    SIGNOFF PASS bfe_top: 31 passed; not applicable: frozen, antenna, faults
+
+with lock, rebuilt (4 of 4: the LEF equal, 0 entries differing in each
+Liberty view) and record (17 of 17) passing, and levels reading the
+tile's passing run of 14:41 (``runs/signoff/bfe_top_C2.txt``). Its
+figures, from its ``report.json``:
+
+==============================  =======================================
+Figure                          C2 top
+==============================  =======================================
+Setup, worst (SS)               +60.1 ps
+Hold at SS, TT, FF              +8.8, +7.5, +6.7 ps
+Port-register skew, ``clk``     44.8, 32.0, 24.0 ps at SS, TT, FF
+                                (at most 50)
+Clock-pin slew (TT)             47.1 ps (at most 60)
+Worst slew                      314.8 ps at SS (at most 320)
+Static drop                     VDD 1.449%, VSS 1.456% (at most 2%)
+Power (TT, workload)            165.1 mW with the tiles
+Placed cells                    25,410 at the top
+Cell area                       3,851.8 um2
+Wire length                     747,414 um
+DRC                             0 judged violations, on 792 of the
+                                die's 3,960 windows
+==============================  =======================================
+
+With that, C2 passed at both levels with the release bars and its
+reports passed, but in three make commands at two commits, since the
+build ran at ``5e38dd1`` and the top's release run needed two restarts.
+Release 1.0.1 is to come from one ``make signoff`` at the tagged commit
+from an empty ``build/``, so a second clean run, C3, was started at
+``c6c8ff5`` (``clean_signoff_C3.rst``).
 
 The project's reports passed on C2's databases: ``scan_shift_top: PASS``
 (the five chains of ``doc/integration.rst`` 6, unchanged from C1),

@@ -19,11 +19,13 @@ register file and flat timing) passing on the same databases. A clean
 build at the 1.0 commit later failed the top's rebuilt check, because the
 top's placement did not repeat. Since commit `5e38dd1` it does: two builds
 of the top (C2 and C2B) gave byte-identical databases, netlist, DEF, GDS,
-SPEF and views (`runs/top_repeatability_s10.rst`). Release 1.0.1 is built
-from an empty `build/` (run C2, `runs/clean_signoff_C2.rst`); its tile
-passed sign-off with the release bars, and its top's release run was
-killed for memory and is being run again, so 1.0.1 is not yet tagged.
-What stays open is listed under "Closed and open".
+SPEF and views (`runs/top_repeatability_s10.rst`). Run C2, built from an
+empty `build/`, passed sign-off with the release bars at both levels
+(`runs/clean_signoff_C2.rst`), in three make commands at two commits.
+Release 1.0.1 is to be tagged on the commit of one clean `make signoff`
+that passes; that run (C3, `runs/clean_signoff_C3.rst`) had passed the
+tile and was building the top at this landing, so 1.0.1 is not yet
+tagged. What stays open is listed under "Closed and open".
 
 ## Targets and results
 
@@ -61,7 +63,7 @@ on it (C2B, the same files) are given in `runs/top_repeatability_s10.rst`
 | Mutants | 85% and 70% | top 96.7% and 85%, tile 93.3% and 95% (C2's tile run and the runs of `doc/verification.rst` 5) | `signoff` mutants |
 | Four-state reset | no unknown control output | pass | `make xcheck` |
 | Scan shift | every chain flushes | 5 chains through all 12 tiles, pass on the final databases | `make scan-shift-top` |
-| CI | within 20 minutes | 1,220 s at the previous landing, in a fresh clone with an empty HOME | `.ci/run`, run by the landing |
+| CI | within 20 minutes | 1,226 s at the previous landing, in a fresh clone with an empty HOME | `.ci/run`, run by the landing |
 
 ## Release 1.0.1 (not yet tagged)
 
@@ -78,8 +80,17 @@ SIGNOFF PASS (29 checks) with lock, rebuilt and record comparing. The
 top's run was killed by the kernel for memory 13 minutes in, after its
 lock and rebuilt (4 of 4) checks had passed, because the tile's sign-off,
 the top's and the reports had started together. The project's
-reports passed. The top's release run was started again alone; its result
-and the tag are for the next landing (`runs/clean_signoff_C2.rst`).
+reports passed. The top's release run, started again alone, was stopped
+by the session's end, and at its third start (17:08 to 18:53 UTC) gave
+SIGNOFF PASS (31 checks) with lock, rebuilt and record passing: setup
++60.1 ps, hold +8.8/+7.5/+6.7 ps at SS/TT/FF
+(`runs/signoff/bfe_top_C2.txt`). Since C2 needed three make commands at
+two commits, the release is to come from C3, one `make signoff
+SIGNOFF_FLAGS=--release` at commit `c6c8ff5` from an empty `build/`,
+started at 17:08 UTC. At this landing its tile had passed (SIGNOFF PASS,
+29 checks, byte-identical to C1's and C2's tile) and its top was being
+built, byte-identical to C2's up to global route
+(`runs/clean_signoff_C3.rst`).
 
 ## Release 1.0
 
@@ -154,9 +165,9 @@ Closed:
   (`doc/verification.rst` 5).
 
 Open:
-- Release 1.0.1 is not tagged. Its top's release run in C2 was killed for
-  memory, and the run started again alone had not ended at this landing
-  (`runs/clean_signoff_C2.rst` 3).
+- Release 1.0.1 is not tagged. C2 passed at both levels in three make
+  commands; the one-command clean run C3 had not ended at this landing
+  (`runs/clean_signoff_C3.rst`).
 - The tile's place and tree stages still run their repairs and the tree's
   mirroring in one session. Every clean build gave the same tile, but one
   rebuild of the tile's placement beside another build differed from C1 in
