@@ -77,6 +77,7 @@ C2B    top     final (second build)  25,410  52.8%  +60.1        0             +
 C2     tile    release make signoff  74,522  54.4%  +3.6         0             +3.5       --    0    8,317      clean_signoff_C2.rst
 C2     top     release signoff run   25,410  52.8%  +60.1        0             +6.7       0     0    3,852      clean_signoff_C2.rst
 C3     tile    release make signoff  74,522  54.4%  +3.6         0             +3.5       --    0    8,317      clean_signoff_C3.rst
+C3     top     release make signoff  25,410  52.8%  +60.1        0             +6.7       0     0    3,852      clean_signoff_C3.rst
 =====  ======  ====================  ======  =====  ===========  ============  =========  ====  ===  =========  ===============================
 
 The RTL changed between runs (the tile between T3 and T7, the top before
@@ -88,18 +89,17 @@ check_floorplan_bad_input.rst.
 2 Current state
 ===============
 
-The current databases are those of C2, built from an empty ``build/`` in
-a fresh clone for release 1.0.1 (``clean_signoff_C2.rst``). The tile came
-out as the same design as C1 and T25, byte for byte apart from the GDS
-dates, and passed sign-off with the release bars. The top differs
-slightly from C1, because its placement and tree now mirror cells in
-sessions of their own, and it is byte-identical to a second build, C2B
-(``top_repeatability_s10.rst``). The top's release run in C2, killed
-for memory and then stopped by a session's end, passed at its third
-start: setup +60.1 ps and hold +8.8, +7.5 and +6.7 ps at SS, TT and FF.
-The project's reports passed on C2. C3, one clean ``make signoff`` at
-``c6c8ff5`` for the release (``clean_signoff_C3.rst``), had passed its
-tile and was building its top at this landing.
+The current databases are those of C3, the one clean ``make signoff
+SIGNOFF_FLAGS=--release`` at commit ``c6c8ff5`` (tag ``v1.0.1``), from an
+empty ``build/`` in a fresh clone (``clean_signoff_C3.rst``). Both levels
+gave SIGNOFF PASS with the release bars and every project report passed.
+Every build file of both levels equals C2's, and the tile's equal C1's
+and T25's, GDS dates apart. The top differs slightly from C1, because
+its placement and tree now mirror cells in sessions of their own
+(``top_repeatability_s10.rst``). C2 (``clean_signoff_C2.rst``) passed at
+both levels too, in three make commands at two commits: its top's
+release run was killed for memory once and stopped by a session's end
+once before it passed.
 
 C1, the clean run behind release 1.0 (``clean_signoff_C1.rst``), passed at
 both levels, but a later clean build at the same commit failed the top's

@@ -9,88 +9,102 @@ values over APB. A 289-bit soft-bit bus passes through in two register stages.
 The block is built in ASAP7 at 1.0 GHz, with OpenROAD-flow-scripts for
 synthesis and the project's own Tcl stages after it.
 
-![Routed top level with its units, SRAMs and clock trunk](runs/bfe_top_units.png)
+![Routed top level of run C1 with its units, SRAMs and clock trunk (C3 differs from it only in mirrored cells)](runs/bfe_top_units.png)
 
-The design was **signed off at both levels** in release 1.0 (run C1,
-`runs/clean_signoff_C1.rst`): 919,690 placed cells with the twelve tiles
-and four SRAM macros, **SIGNOFF PASS** at both levels, and the project's
-own reports (scan flush through both levels, four-state reset, layout,
-register file and flat timing) passing on the same databases. A clean
-build at the 1.0 commit later failed the top's rebuilt check, because the
-top's placement did not repeat. Since commit `5e38dd1` it does: two builds
-of the top (C2 and C2B) gave byte-identical databases, netlist, DEF, GDS,
-SPEF and views (`runs/top_repeatability_s10.rst`). Run C2, built from an
-empty `build/`, passed sign-off with the release bars at both levels
-(`runs/clean_signoff_C2.rst`), in three make commands at two commits.
-Release 1.0.1 is to be tagged on the commit of one clean `make signoff`
-that passes; that run (C3, `runs/clean_signoff_C3.rst`) had passed the
-tile and was building the top at this landing, so 1.0.1 is not yet
-tagged. What stays open is listed under "Closed and open".
+The design is **signed off at both levels** in release 1.0.1 (tag
+`v1.0.1`, commit `c6c8ff5`): one clean `make signoff
+SIGNOFF_FLAGS=--release` at that commit, from an empty `build/` (run C3,
+`runs/clean_signoff_C3.rst`), built 919,674 placed cells with the twelve
+tiles and four SRAM macros, gave **SIGNOFF PASS** at both levels with the
+release bars, lock, rebuilt and record checks comparing, and the
+project's own reports (scan flush through both levels, four-state reset,
+layout, register file and flat timing) passed on the same databases.
+Release 1.0 did not rebuild to its own sign-off, since the top's
+placement did not repeat; since commit `5e38dd1` it does, and the
+builds C2 and C3 of 1.0.1 gave byte-identical files at both levels
+(`runs/top_repeatability_s10.rst`, `runs/repeatability_s11/`). What
+stays open is listed under "Closed and open".
 
 ## Targets and results
 
-Every figure comes from run C1, the clean `make signoff` at commit
-`f928175` behind release 1.0 (RTL of commit `c0501ef`), unless the row
-names another source. The tile of C2 is byte-identical to C1's. The top of
-C2 differs slightly from C1's, and the figures that sign-off has measured
-on it (C2B, the same files) are given in `runs/top_repeatability_s10.rst`
-5. Sign-off's own lines are in `runs/signoff/bfe_tile_C1.txt` and
-`runs/signoff/bfe_top_C1.txt`, and every run is recorded in
-`runs/README.rst`.
+Every figure comes from run C3, the clean `make signoff
+SIGNOFF_FLAGS=--release` at commit `c6c8ff5` behind release 1.0.1 (RTL of
+commit `c0501ef`), unless the row names another source. Sign-off's lines
+are in `runs/signoff/bfe_tile_C3.txt` and `runs/signoff/bfe_top_C3.txt`,
+the flat timing sessions in `runs/signoff/flat_*_C3.txt`, and every run is
+recorded in `runs/README.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 checks) | `signoff run signoff/bfe_tile.toml` |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks) | `signoff run signoff/bfe_top.toml` |
+| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, release bars) | `signoff run signoff/bfe_tile.toml --release` |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (31 checks, release bars) | `signoff run signoff/bfe_top.toml --release` |
 | Report time, sweep limit 4 | at most 14,000 cycles, on the final netlist | 8,094 cycles on the RTL and on both final netlists | bench and gatesim `test=workload`, FIGURE report_cycles |
 | Cycles per tone per tile | about 1,300 | 839 | bench FIGURE tone_cycles |
-| Setup at 1.0 GHz | met at SS, 5% OCV, 30 ps | tile +3.6 ps, top +59.7 ps | `signoff` slack |
-| Hold | met at SS, TT and FF | tile +10.2/+7.8/+3.5 ps, top +4.4/+7.1/+6.3 ps | `signoff` slack |
-| Top port-register skew | 5% of the period | 44.6/31.8/23.8 ps at SS/TT/FF (limit 50 ps) | `signoff` clocks |
-| Clock-pin slew | 60 ps at TT | tile 48.7 ps, top 47.3 ps | `signoff` clocks |
-| Slew | 320 ps (Liberty) | top 314.5 ps at SS | `signoff` electrical |
+| Setup at 1.0 GHz | met at SS, 5% OCV, 30 ps | tile +3.6 ps, top +60.1 ps | `signoff` slack |
+| Hold | met at SS, TT and FF | tile +10.2/+7.8/+3.5 ps, top +8.8/+7.5/+6.7 ps | `signoff` slack |
+| Top port-register skew | 5% of the period | 44.8/32.0/24.0 ps at SS/TT/FF (limit 50 ps) | `signoff` clocks |
+| Clock-pin slew | 60 ps at TT | tile 48.7 ps, top 47.1 ps | `signoff` clocks |
+| Slew | 320 ps (Liberty) | tile 312.1 ps, top 314.8 ps at SS | `signoff` electrical |
 | Static drop | 1% tile, 2% top, of 3% a rail | tile 0.186%, top 1.456% | `signoff` ir |
 | DRC, LVS, routing | clean | pass (ASAP7: layout traced to cell pins) | `signoff` drc, lvs, routing |
 | Power | reported | top 165.1 mW with the tiles, tile 10.38 mW (TT, workload; SRAMs estimated) | `signoff` power |
-| Flat timing | met at SS and FF, both modes | pass: setup +5.2 ps and hold +4.4 ps at SS, hold +6.3 ps at FF (func and shift alike) | `make flat-timing` |
+| Flat timing | met at SS and FF, both modes | pass: setup +5.2 ps and hold +8.8 ps at SS, hold +6.7 ps at FF (func); shift setup +320.2/+544.6 ps, hold as func | `make flat-timing` |
 | Register file | share and slack reported | 29.8% of tile cell area; read +75.4 ps, write +7.5 ps at SS alone; +77.0 and +9.1 ps at worst in the 12 instances (flat run on P16 with T25) | `make report-regfile`, `runs/regfile_tiles_s9.rst` |
 | Tile count | 12 to 16 | 12 | `doc/specification.rst` 8.1 |
-| Placed cells | about 396,000 | 74,522 a tile and 25,426 at the top, 919,690 in total (2.3 times the estimate) | `signoff` figures |
+| Placed cells | about 396,000 | 74,522 a tile and 25,410 at the top, 919,674 in total (2.3 times the estimate) | `signoff` figures |
 | Outline | 1.1:1, 52% top, 50% tile | 654.912 x 596.160 um, tile 146.880 x 108.540 um | `doc/specification.rst` 8.2 |
 | Channels between tiles | at most 12 um | 9.94 to 10.37 um | `make report-layout` |
 | Tile utilization, SLVT | 50% at start, at most 25% SLVT | 54.4% routed, 1.9% SLVT | `make report-layout` |
-| Coverage | 90% lines and branches | 100% and 99.7% (C2's tile run) | `signoff` coverage |
-| Mutants | 85% and 70% | top 96.7% and 85%, tile 93.3% and 95% (C2's tile run and the runs of `doc/verification.rst` 5) | `signoff` mutants |
+| Coverage | 90% lines and branches | 100% and 99.7% at both levels | `signoff` coverage |
+| Mutants | 85% and 70% | top 96.7% and 85%, tile 93.3% and 95% (survivors in `doc/verification.rst` 5) | `signoff` mutants |
 | Four-state reset | no unknown control output | pass | `make xcheck` |
 | Scan shift | every chain flushes | 5 chains through all 12 tiles, pass on the final databases | `make scan-shift-top` |
 | CI | within 20 minutes | 1,226 s at the previous landing, in a fresh clone with an empty HOME | `.ci/run`, run by the landing |
 
-## Release 1.0.1 (not yet tagged)
+## Release 1.0.1
 
-Release 1.0.1 changes no RTL, limit or check. It runs the cell mirroring
-of the top's placement and tree in sessions of their own, clears the GDS
-dates, commits the top's views of the repeatable build, and adds the test
-and the arguments for the mutant survivors (`doc/verification.rst` 5).
-Its databases are those of C2, built from an empty `build/` at commit
-`5e38dd1` in a fresh clone with the lock beside it (198 min), and then
-checked at commit `46429a9` by `make signoff SIGNOFF_FLAGS=--release` in
-the same clone. Between the two commits no input of a flow stage changed
-except the GDS step, which ran again inside `make signoff`. The tile gave
-SIGNOFF PASS (29 checks) with lock, rebuilt and record comparing. The
-top's run was killed by the kernel for memory 13 minutes in, after its
-lock and rebuilt (4 of 4) checks had passed, because the tile's sign-off,
-the top's and the reports had started together. The project's
-reports passed. The top's release run, started again alone, was stopped
-by the session's end, and at its third start (17:08 to 18:53 UTC) gave
-SIGNOFF PASS (31 checks) with lock, rebuilt and record passing: setup
-+60.1 ps, hold +8.8/+7.5/+6.7 ps at SS/TT/FF
-(`runs/signoff/bfe_top_C2.txt`). Since C2 needed three make commands at
-two commits, the release is to come from C3, one `make signoff
-SIGNOFF_FLAGS=--release` at commit `c6c8ff5` from an empty `build/`,
-started at 17:08 UTC. At this landing its tile had passed (SIGNOFF PASS,
-29 checks, byte-identical to C1's and C2's tile) and its top was being
-built, byte-identical to C2's up to global route
-(`runs/clean_signoff_C3.rst`).
+Release 1.0.1 is commit `c6c8ff5` (tag `v1.0.1`). It changes no RTL,
+limit or check against 1.0. It runs the cell mirroring of the top's
+placement and tree in sessions of their own, clears the GDS dates,
+commits the top's views of the repeatable build, makes the top's
+sign-off wait for the tile's, and adds the test and the arguments for
+the mutant survivors (`doc/verification.rst` 5).
+
+Its databases are those of run C3: one `make signoff FLOW_THREADS=8
+SIGNOFF_FLAGS=--release` at that commit, in a fresh clone with an empty
+`build/` and the lock beside it, from 17:08 to 21:38 UTC on 2026-12-26
+(4 h 29 min, status 0). The tile gave SIGNOFF PASS (29 checks) and the
+top SIGNOFF PASS (31 checks), both with the release bars and with lock,
+rebuilt and record comparing; scan flush through both levels, four-state
+reset, layout, register file and flat timing at SS and FF in both modes
+passed on the same databases (`runs/clean_signoff_C3.rst`). Every
+database, netlist, DEF, GDS, SPEF (date apart) and view of both levels
+is byte-identical to those of the earlier clean build C2
+(`runs/repeatability_s11/`), and the tile's to C1's.
+
+Wall time by stage in C3, in seconds (the top's flow ran beside the
+tile's sign-off; the top's sign-off beside the reports):
+
+| Stage | Tile | Top |
+|---|---|---|
+| Synthesis | 58 | 10 |
+| Floorplan, grid, scan | 10 | 12 |
+| Placement | 124 | 326 |
+| Clock tree | 131 | 178 |
+| Global route | 505 | 378 |
+| Detailed route | 1,448 | 1,564 |
+| ECO | 1,604 | 1,789 |
+| Touch-up | 620 | 1,647 |
+| Final files | 90 | 147 |
+| GDS | 16 | 32 |
+| Views | 100 | 80 |
+| Sign-off (`--release`) | 1,275 | 4,741 |
+| Reports (scan flush, reset, layout, register file, flat timing) | | 5,370 |
+
+C2, the first clean build of 1.0.1 (`runs/clean_signoff_C2.rst`), passed
+at both levels too, but in three make commands at two commits, since its
+top's release run was killed for memory once and stopped by a session's
+end once.
 
 ## Release 1.0
 
@@ -105,9 +119,9 @@ same top (see "Closed and open").
 level the GDS, final netlist, DEF, SPEF, LEF, Liberty at SS, TT and FF, the
 SDC of the functional and the scan shift mode written resolved, and the
 pin list, named with their checksums in `build/handoff/MANIFEST`. The LEF
-and Liberty views are committed in `views/` (the top's now from C2B), and
+and Liberty views are committed in `views/` (the top's from C2B, byte-identical to C2's and C3's), and
 the pin lists in `doc/pins/`. The notes for chip integration are in
-`doc/integration.rst`, with C1's figures. GDS, netlists and SPEF stay out
+`doc/integration.rst`, with C3's figures. GDS, netlists and SPEF stay out
 of the repository.
 
 ## RTL freeze
@@ -159,25 +173,26 @@ Closed:
   synthesis to views, GDS included once its dates are cleared
   (`runs/top_repeatability_s10.rst`). In C2, built from an empty
   `build/`, the top's rebuilt check passed against the committed views.
+- Release 1.0.1 from one clean `make signoff SIGNOFF_FLAGS=--release` at
+  its tagged commit (C3): SIGNOFF PASS at both levels with rebuilt and
+  record passing, the project's reports passing, and both levels
+  byte-identical to C2's build (`runs/clean_signoff_C3.rst`).
 - Mutant survivors of 1.0: survivor 14 (negative saturation in writeback
   lane 3) is caught by a new special tone of the second sounding; the
   others have a proof or written arguments checked by `make survivors`
   (`doc/verification.rst` 5).
 
 Open:
-- Release 1.0.1 is not tagged. C2 passed at both levels in three make
-  commands; the one-command clean run C3 had not ended at this landing
-  (`runs/clean_signoff_C3.rst`).
 - The tile's place and tree stages still run their repairs and the tree's
   mirroring in one session. Every clean build gave the same tile, but one
   rebuild of the tile's placement beside another build differed from C1 in
   52 bytes of its legal database (equal DEF and netlist) and then in its
   tree (29,179 cells mirrored against 29,180). Its cause was not found
   (`runs/top_repeatability_s10.rst` 6).
-- Thin margins, all met: port-register skew 44.6 ps against 50 ps at SS,
-  the worst slew 314.5 ps against 320 ps at SS, tile setup +3.6 ps and tile
+- Thin margins, all met: port-register skew 44.8 ps against 50 ps at SS,
+  the worst slew 314.8 ps against 320 ps at SS, tile setup +3.6 ps and tile
   hold +3.5 ps at FF (an input path; the flat run's worst hold at FF is
-  +6.3 ps).
+  +6.7 ps).
 - The port branch is balanced at the array's latency, with no step,
   instead of the plan's short early branch (R6 in `doc/design_review.rst`).
 - Seven mutant survivors remain in sign-off's count. Survivor 25 is proved
