@@ -109,7 +109,7 @@ first top to pass a whole sign-off run, with ``--release``
 (``runs/signoff/bfe_tile_release_T25.txt``).
 
 The pictures ``bfe_tile_units.png`` and ``bfe_top_units.png``
-(``layout_pictures.rst``) show the routed levels of C1 with their units.
+(``layout_pictures.rst``) show the routed levels of C3 with their units.
 The older pictures ``bfe_tile_place.png``, ``bfe_top_place.png`` and
 ``bfe_top_route.png`` show the placed levels and the routed top of P15.
 

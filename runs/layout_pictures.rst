@@ -10,7 +10,7 @@ Unit pictures of the routed levels
 ==========
 
 ``bfe_tile_units.png`` shows the routed tile and
-``bfe_top_units.png`` the routed top of the clean run C1, each with its placed cells
+``bfe_top_units.png`` the routed top of the clean run C3 (release 1.0.1), each with its placed cells
 coloured by unit. Both are drawn by ``scripts/unit_picture.py`` through
 ``make pictures`` (``scripts/pictures.mk``), which reads the DEF that the
 final stage writes beside its database. The script reads the DEF and the
@@ -18,13 +18,19 @@ LEF sizes of the cells and macros, and renders with the klayout module of
 ``$PYTHON_EXE``. Each level takes about 5 s on one thread, and a second run
 gave byte-identical files.
 
+The pictures were first drawn from run C1 and drawn again from C3's final
+DEF files by ``make pictures`` in C3's clone on 2026-12-26 (19 s for both
+levels). C3's tile is byte-identical to C1's, so its counts are C1's; the
+top's counts differ from C1's by 16 hold and repair buffers and 17 fill
+cells.
+
 The sources and outputs are listed in the table below.
 
 =========  ===============================  ======================  ===================  ==========
 Level      DEF read                         Written (UTC)           Picture (pixels)     File size
 =========  ===============================  ======================  ===================  ==========
-bfe_tile   ``build/bfe_tile/8_final.def``   2026-12-26 01:40        1500 x 881           159 KB
-bfe_top    ``build/bfe_top/8_final.def``    2026-12-26 03:23        1500 x 1176          70 KB
+bfe_tile   ``build/bfe_tile/8_final.def``   2026-12-26 18:23        1500 x 881           159 KB
+bfe_top    ``build/bfe_top/8_final.def``    2026-12-26 20:07        1500 x 1176          70 KB
 =========  ===============================  ======================  ===================  ==========
 
 Each picture carries the DEF path and its date in its title, axis ticks in
@@ -77,7 +83,7 @@ hold, repair buffers   --               2,440     --        2,440
 scan lockups           --               4         --        4
 =====================  ===============  ========  ========  ========
 
-The 74,522 cells are those of T25 and C1 in the run table. The register file
+The 74,522 cells are those of T25, C1 and C3 in the run table. The register file
 fills the lower left of the tile and the two CORDICs share its upper half.
 Load and drain lie in the south-east corner, and the tile registers along
 the south edge.
@@ -100,11 +106,11 @@ crossings, resets      ``u_cdc u_reset_ctrl``               161       478       
 sounding               ``u_sounding``                       30        78        108
 clock tree buffers     --                                   1,113     --        1,113
 trunk, spine buffers   ``clock_root``, ``clock_trunk`` ...  48        --        48
-hold, repair buffers   --                                   12,900    --        12,900
+hold, repair buffers   --                                   12,884    --        12,884
 scan lockups           --                                   5         --        5
 =====================  ===================================  ========  ========  ========
 
-The 25,426 standard cells equal the count given for C1 in the run table,
+The 25,410 standard cells equal the count given for C3 in the run table,
 and no numbered cell of either level is left
 without a unit. Of the top's 1,173 clock nets, 49 are driven by the trunk
 buffers or the ``clk`` port. The broadcast and drain registers line the
@@ -133,7 +139,7 @@ top without the tile's LEF                         ``unit_picture: FAIL masters 
 4 Not shown
 ===========
 
-Fill, decap and tap cells are not drawn (255,829 in the tile, 584,905 in the
+Fill, decap and tap cells are not drawn (255,829 in the tile, 584,888 in the
 top). Neither picture shows signal or power routing, pins or blockages, and
 the tile picture shows no clock nets. The tile macros in the top are
 outlines, and their content is the tile picture. Hold and repair buffers

@@ -9,7 +9,7 @@ values over APB. A 289-bit soft-bit bus passes through in two register stages.
 The block is built in ASAP7 at 1.0 GHz, with OpenROAD-flow-scripts for
 synthesis and the project's own Tcl stages after it.
 
-![Routed top level of run C1 with its units, SRAMs and clock trunk (C3 differs from it only in mirrored cells)](runs/bfe_top_units.png)
+![Routed top level of release run C3 with its units, SRAMs and clock trunk](runs/bfe_top_units.png)
 
 The design is **signed off at both levels** in release 1.0.1 (tag
 `v1.0.1`, commit `c6c8ff5`): one clean `make signoff
