@@ -184,7 +184,8 @@ Closed:
 
 Open:
 - The tile's place and tree stages still run their repairs and the tree's
-  mirroring in one session. Every clean build gave the same tile, but one
+  mirroring in one session. Every clean build (C1, C2, C3) gave the same
+  tile, but one
   rebuild of the tile's placement beside another build differed from C1 in
   52 bytes of its legal database (equal DEF and netlist) and then in its
   tree (29,179 cells mirrored against 29,180). Its cause was not found
