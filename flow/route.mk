@@ -3,6 +3,7 @@
 # ============================================================================
 
 CORNERS = flow/scripts/corners.tcl
+HOLD    = flow/scripts/hold_recovery.tcl
 
 .PHONY: tile-cts tile-grt tile-drt tile-eco tile-touchup tile-final tile-gds tile-views
 .PHONY: top-cts top-grt top-drt top-eco top-touchup top-final top-gds top-views
@@ -10,13 +11,14 @@ CORNERS = flow/scripts/corners.tcl
 tile-cts: tile-place
 	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
 	$(STAGE) $(TILE)/5_cts.stamp $(TILE)/5_cts.odb \
-	    $(TILE)/4_place.odb $(TILE_SDC) $(SETUP) $(CORNERS) flow/bfe_tile/settings.tcl flow/scripts/tile_cts.tcl -- \
-	    env FLOW_LEVEL=bfe_tile $(OPENROAD) -log $(TILE)/5_cts.log flow/scripts/tile_cts.tcl
+	    $(TILE)/4_place.odb $(TILE_SDC) $(SETUP) $(CORNERS) flow/bfe_tile/settings.tcl flow/scripts/tile_cts.tcl flow/scripts/tile_cts_mirror.tcl -- \
+	    sh -c 'env FLOW_LEVEL=bfe_tile $(OPENROAD) -log $(TILE)/5_cts.log flow/scripts/tile_cts.tcl && \
+	        env FLOW_LEVEL=bfe_tile $(OPENROAD) -log $(TILE)/5_mirror.log flow/scripts/tile_cts_mirror.tcl'
 
 tile-grt: tile-cts
 	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
 	$(STAGE) $(TILE)/6_grt.stamp $(TILE)/6_grt.odb \
-	    $(TILE)/5_cts.odb $(TILE_SDC) $(SETUP) $(CORNERS) flow/bfe_tile/settings.tcl flow/scripts/tile_grt.tcl -- \
+	    $(TILE)/5_cts.odb $(TILE_SDC) $(SETUP) $(CORNERS) $(HOLD) flow/bfe_tile/settings.tcl flow/scripts/tile_grt.tcl -- \
 	    env FLOW_LEVEL=bfe_tile $(OPENROAD) -log $(TILE)/6_grt.log flow/scripts/tile_grt.tcl
 
 tile-drt: tile-grt
@@ -28,7 +30,7 @@ tile-drt: tile-grt
 tile-eco: tile-drt
 	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
 	$(STAGE) $(TILE)/7_eco.stamp $(TILE)/7_eco.odb \
-	    $(TILE)/7_drt.odb $(TILE_SDC) $(SETUP) $(CORNERS) flow/bfe_tile/settings.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl -- \
+	    $(TILE)/7_drt.odb $(TILE_SDC) $(SETUP) $(CORNERS) $(HOLD) flow/bfe_tile/settings.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl -- \
 	    sh -c 'env FLOW_LEVEL=bfe_tile FLOW_STAGE=7_drt $(OPENROAD) -log $(TILE)/7_extract.log flow/scripts/extract.tcl && \
 	        env FLOW_LEVEL=bfe_tile $(OPENROAD) -log $(TILE)/7_eco.log flow/scripts/eco.tcl'
 
@@ -75,7 +77,7 @@ top-cts: top-place
 top-grt: top-cts
 	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
 	$(STAGE) $(TOP)/6_grt.stamp $(TOP)/6_grt.odb \
-	    $(TOP)/5_cts.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) flow/bfe_top/settings.tcl $(TOP_CLOCK) flow/scripts/top_grt.tcl -- \
+	    $(TOP)/5_cts.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) $(HOLD) flow/bfe_top/settings.tcl $(TOP_CLOCK) flow/scripts/top_grt.tcl -- \
 	    env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/6_grt.log flow/scripts/top_grt.tcl
 
 top-drt: top-grt
@@ -87,7 +89,7 @@ top-drt: top-grt
 top-eco: top-drt
 	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
 	$(STAGE) $(TOP)/7_eco.stamp $(TOP)/7_eco.odb \
-	    $(TOP)/7_drt.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) flow/bfe_top/settings.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl -- \
+	    $(TOP)/7_drt.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) $(HOLD) flow/bfe_top/settings.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl -- \
 	    sh -c 'env FLOW_LEVEL=bfe_top FLOW_STAGE=7_drt $(OPENROAD) -log $(TOP)/7_extract.log flow/scripts/extract.tcl && \
 	        env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/7_eco.log flow/scripts/eco.tcl'
 

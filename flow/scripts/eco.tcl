@@ -10,6 +10,7 @@
 
 source flow/scripts/setup.tcl
 source flow/scripts/corners.tcl
+source flow/scripts/hold_recovery.tcl
 read_db $build/7_drt.odb
 set corners {SS FF}
 read_corners $corners
@@ -60,12 +61,12 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 # Cells without a load
 # ----------------------------------------------------------------------------
-# Buffers, inverters and ties that drive nothing are removed. Such a cell
-# left on a chain-end port by scan stitching would give the port a second
-# driver in the written netlist.
+# Buffers, delay cells, inverters and ties that drive nothing are removed.
+# Such a cell left on a chain-end port by scan stitching would give the
+# port a second driver in the written netlist.
 set removed 0
 foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|HB|INV|TIE)} [[$inst getMaster] getName]]} continue
     set output ""
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -185,13 +186,13 @@ puts "clock leaves split: $split"
 # makes has none and would be timed as ideal, so setup is repaired by sizing
 # and Vt alone, which keeps the nets as extracted. Buffers that the slew and
 # hold repairs add drive short new nets, and hold keeps a margin for them.
+# A hold buffer taken out leaves its loads on its input net without their
+# wires, which reads early and so errs on the safe side for hold.
+recover_hold 10.0 $corners
 repair_design -max_utilization [expr {100 * $utilization_max}]
 repair_timing -setup -setup_margin 5.0 -repair_tns 100 -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -max_utilization [expr {100 * $utilization_max}]
-set slvt [get_lib_cells */*_ASAP7_75t_SL]
-set_dont_use $slvt
-repair_timing -hold -hold_margin 10.0 -max_utilization [expr {100 * $utilization_max}]
-unset_dont_use $slvt
+repair_hold 10.0 -max_utilization [expr {100 * $utilization_max}]
 
 # ----------------------------------------------------------------------------
 # Legalize and route again

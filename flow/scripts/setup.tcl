@@ -61,6 +61,20 @@ proc set_repair_cells {} {
     set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDFL* */ICG* */DFFHQx4_* */*_ASAP7_75t_R}]
 }
 
+# Hold repair in LVT. SLVT is kept for setup, and the kit's delay cells
+# HB1xp67 to HB4xp67 are released for this step alone: one HB4xp67 gives
+# the delay of about three BUFx2 in 1.4 times the area of one. Their pins
+# sit at the cell's edges like a BUFx2's, unlike the other xp cells.
+proc repair_hold {margin args} {
+    set slvt [get_lib_cells */*_ASAP7_75t_SL]
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+    set_dont_use $slvt
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $margin {*}$args
+    set_dont_use $delay_cells
+    unset_dont_use $slvt
+}
+
 proc set_parasitics {} {
     global platform
     source $platform/setRC.tcl

@@ -106,17 +106,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_utilization [expr {100 * $utilization_max}]
 
-# Hold buffers stay LVT, so that SLVT is spent on setup only. The margin
-# covers the tile's hold inside the top, which reads a few ps worse.
-set slvt [get_lib_cells */*_ASAP7_75t_SL]
-set_dont_use $slvt
-repair_timing -hold -hold_margin 10.0 -max_utilization [expr {100 * $utilization_max}]
-unset_dont_use $slvt
+# The margin covers the tile's hold inside the top, which reads a few ps
+# worse.
+repair_hold 10.0 -max_utilization [expr {100 * $utilization_max}]
 
 detailed_placement -max_displacement $max_displacement
-optimize_mirroring
 check_placement
-
-write_stage 5_cts
-estimate_parasitics -placement
-report_stage 5_cts $corners
+write_stage 5_cts_legal

@@ -518,11 +518,7 @@ report_figures "before repair" $corners
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_utilization [expr {100 * $utilization_max}]
 
-# Hold buffers stay LVT, so that SLVT is spent on setup only.
-set slvt [get_lib_cells */*_ASAP7_75t_SL]
-set_dont_use $slvt
-repair_timing -hold -hold_margin 10.0 -max_utilization [expr {100 * $utilization_max}] -max_buffer_percent 60
-unset_dont_use $slvt
+repair_hold 10.0 -max_utilization [expr {100 * $utilization_max}] -max_buffer_percent 60
 
 detailed_placement -max_displacement $max_displacement
 write_stage 5_cts_legal

@@ -4,6 +4,7 @@
 
 source flow/scripts/setup.tcl
 source flow/scripts/corners.tcl
+source flow/scripts/hold_recovery.tcl
 source flow/scripts/port_regions.tcl
 source flow/scripts/top_clock.tcl
 set corners {SS FF}
@@ -163,10 +164,13 @@ legalize_routed
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_utilization [expr {100 * $utilization_max}]
-set slvt [get_lib_cells */*_ASAP7_75t_SL]
-set_dont_use $slvt
-repair_timing -hold -hold_margin 10.0 -max_utilization [expr {100 * $utilization_max}]
-unset_dont_use $slvt
+
+# Hold buffers of the tree stage that the routed estimates no longer need
+global_route -start_incremental
+recover_hold 10.0 $corners
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_hold 10.0 -max_utilization [expr {100 * $utilization_max}]
 legalize_routed
 
 # Timing repair and its legalization leave some nets over the slew limit
