@@ -4,6 +4,7 @@
 
 CORNERS = flow/scripts/corners.tcl
 HOLD    = flow/scripts/hold_recovery.tcl
+SCAN_ORDER = flow/scripts/scan_stitch.tcl flow/scripts/scan_reorder.tcl
 
 .PHONY: tile-cts tile-grt tile-drt tile-eco tile-touchup tile-final tile-gds tile-views
 .PHONY: top-cts top-grt top-drt top-eco top-touchup top-final top-gds top-views
@@ -11,7 +12,7 @@ HOLD    = flow/scripts/hold_recovery.tcl
 tile-cts: tile-place
 	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
 	$(STAGE) $(TILE)/5_cts.stamp $(TILE)/5_cts.odb \
-	    $(TILE)/4_place.odb $(TILE_SDC) $(SETUP) $(CORNERS) flow/bfe_tile/settings.tcl flow/scripts/tile_cts.tcl flow/scripts/tile_cts_mirror.tcl -- \
+	    $(TILE)/4_place.odb $(TILE_SDC) $(SETUP) $(CORNERS) $(SCAN_ORDER) flow/bfe_tile/settings.tcl flow/scripts/tile_cts.tcl flow/scripts/tile_cts_mirror.tcl -- \
 	    sh -c 'env FLOW_LEVEL=bfe_tile $(OPENROAD) -log $(TILE)/5_cts.log flow/scripts/tile_cts.tcl && \
 	        env FLOW_LEVEL=bfe_tile $(OPENROAD) -log $(TILE)/5_mirror.log flow/scripts/tile_cts_mirror.tcl'
 

@@ -4,6 +4,8 @@
 
 source flow/scripts/setup.tcl
 source flow/scripts/corners.tcl
+source flow/scripts/scan_stitch.tcl
+source flow/scripts/scan_reorder.tcl
 set corners {SS FF}
 read_db $build/4_place.odb
 read_corners $corners
@@ -90,6 +92,11 @@ for {set step 0} {$step < 6} {incr step} {
     set gate_step [expr {$lag - ([median_arrival $free_pins] - [median_arrival $gated_pins])}]
 }
 detailed_placement -max_displacement $max_displacement
+
+# ----------------------------------------------------------------------------
+# Scan chains along the tree
+# ----------------------------------------------------------------------------
+reorder_scan_chains
 
 # ----------------------------------------------------------------------------
 # Port budgets on the built tree

@@ -95,8 +95,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         puts "chain $chain: broken after $length flops, reaches $reached instead of $start_port"
         incr failures
     } else {
-        puts [format "chain %d: %4d flops, %d lockup latch, %s" $chain $length $latches \
-            [expr {$inverted ? "inverting" : "non-inverting"}]]
+        puts [format "chain %d: %4d flops, %d lockup %s, %s" $chain $length $latches \
+            [expr {$latches == 1 ? "latch" : "latches"}] [expr {$inverted ? "inverting" : "non-inverting"}]]
     }
     lappend summary [list $chain $length $inverted $latches \
         [lindex $flops end] [lindex $flops 0]]
