@@ -66,3 +66,9 @@ output_ns = [0.0, 3.0]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+# Cell area after hold-buffer recovery: release 1.0.1's 8,317.2 um2 less
+# the area of half of its 2,193 hold buffers (BUFx2, 0.0729 um2 each)
+[[goal]]
+figure = "cell_area_um2"
+max    = 8237

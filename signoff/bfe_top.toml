@@ -136,3 +136,9 @@ name = "bfe_tile"
 lef  = "$tile_views/bfe_tile.lef"
 gds  = "build/bfe_tile/8_final.gds"
 lib  = { slow = "$tile_views/bfe_tile_ss.lib", typical = "$tile_views/bfe_tile_tt.lib", fast = "$tile_views/bfe_tile_ff.lib" }
+
+# Cell area after hold-buffer recovery: release 1.0.1's 3,851.8 um2 less
+# the area of half of its 7,817 hold buffers (BUFx2, 0.0729 um2 each)
+[[goal]]
+figure = "cell_area_um2"
+max    = 3567
