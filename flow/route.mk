@@ -71,7 +71,7 @@ TOP_CLOCK = flow/scripts/top_clock.tcl flow/scripts/port_regions.tcl
 top-cts: top-place
 	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
 	$(STAGE) $(TOP)/5_cts.stamp $(TOP)/5_cts.odb \
-	    $(TOP)/4_place.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) flow/bfe_top/settings.tcl $(TOP_CLOCK) flow/scripts/top_cts.tcl flow/scripts/top_cts_mirror.tcl -- \
+	    $(TOP)/4_place.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) $(SCAN_ORDER) flow/bfe_top/settings.tcl $(TOP_CLOCK) flow/scripts/top_cts.tcl flow/scripts/top_cts_mirror.tcl -- \
 	    sh -c 'env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/5_cts.log flow/scripts/top_cts.tcl && \
 	        env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/5_mirror.log flow/scripts/top_cts_mirror.tcl'
 

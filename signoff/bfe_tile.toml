@@ -34,11 +34,13 @@ reason = "scan flops and chains are added after synthesis"
 
 # Each chain leaves the tile through a latch that is open while clk is
 # low, so that the first flop of the next tile's chain, clocked later by
-# the top's tree, cannot catch the same edge's data.
+# the top's tree, cannot catch the same edge's data. The chains reordered
+# along the tree also take such a latch where a link crosses between
+# branches whose arrivals differ widely.
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "scan lockup latches at the four chain ends, transparent while clk is low"
+reason = "scan lockup latches at the four chain ends and on links between distant clock branches, transparent while clk is low"
 
 # Modes
 [[mode]]

@@ -41,7 +41,7 @@ reason = "scan flops, chains and lockup latches are added after synthesis"
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "scan lockup latches between the last tile and the top's chain segments, and at the end of the pclk chain, transparent while the clock is low"
+reason = "scan lockup latches between the last tile and the top's chain segments, at the end of the pclk chain and on links between distant clock branches, transparent while the clock is low"
 
 [[allow]]
 what   = "unread_input"

@@ -4,7 +4,7 @@
 
 # A link between flops of one clock leaf shares the whole clock path and needs
 # no hold repair. A link between leaves loses the part of the path that the
-# two flops do not share, and gains the difference of their arrivals. The
+# two flops do not share, and needs more where the second is clocked later. The
 # chains stitched at placement are therefore regrouped by leaf once the tree
 # is built, and the leaves ordered so that few links cross and most crossings
 # run from a later leaf to an earlier one. Needs scan_stitch.tcl.
@@ -13,7 +13,7 @@ set reorder_buffer_step   9.0     ;# ps of hold that one BUFx2 adds at FF
 set reorder_hold_margin  10.0     ;# ps, the margin of the flow's hold repair
 set reorder_latch_need   18.0     ;# ps of hold need above which a link gets a latch
 set reorder_ocv           0.07    ;# ps of hold lost per ps of clock path not shared
-set reorder_group_band    2.0     ;# band height over a leaf's area per flop, squared
+set reorder_group_band    2.0     ;# squared band height over the area per flop of a leaf
 
 # ----------------------------------------------------------------------------
 # Netlist
@@ -365,7 +365,7 @@ proc clock_arrival {inst} {
 # second stage stays right behind its first stage, so no chain ends on a
 # first stage.
 proc reorder_chain {latch head flops spare} {
-    global reorder_wire_step clock_ancestry_of
+    global reorder_wire_step
     set pairs [synchronizer_pairs $flops]
     set units [without_second_stages $flops $pairs]
 
@@ -426,7 +426,7 @@ proc reorder_chain {latch head flops spare} {
 # The hold spare of a link at equal arrival is measured on the chains as
 # stitched, as the median over their links between leaves.
 proc reorder_scan_chains {} {
-    global reorder_hold_margin reorder_ocv reorder_latch_need max_displacement clock_ancestry_of
+    global reorder_hold_margin reorder_ocv reorder_latch_need max_displacement
     set block [ord::get_db_block]
     set scan_names [scan_flop_names]
     estimate_parasitics -placement
@@ -467,8 +467,11 @@ proc reorder_scan_chains {} {
         }
         dict set before $chain [chain_figures $flops $latch]
     }
-    set spares [lsort -real $spares]
-    set spare [expr {[lindex $spares [expr {[llength $spares] / 2}]] - $reorder_hold_margin}]
+    set spare 0.0
+    if {[llength $spares]} {
+        set spares [lsort -real $spares]
+        set spare [expr {[lindex $spares [expr {[llength $spares] / 2}]] - $reorder_hold_margin}]
+    }
     puts [format "scan reorder: %d links between leaves as stitched, spare at equal arrival %.1f ps" [llength $spares] $spare]
 
     # New order
@@ -479,7 +482,8 @@ proc reorder_scan_chains {} {
         dict set after $chain [list $stitched $groups]
     }
 
-    # Lockup latches where the need is large
+    # Lockup latches where the need is large, never behind a synchronizer's
+    # first stage
     estimate_parasitics -placement
     set added [dict create]
     foreach entry $chains {
@@ -488,6 +492,7 @@ proc reorder_scan_chains {} {
         set index 0
         dict set added $chain 0
         foreach from [lrange $stitched 0 end-1] to [lrange $stitched 1 end] {
+            if {[string match *first_stage* [[lindex $from 0] getName]]} continue
             set need [expr {$reorder_hold_margin - [hold_slack [lindex $to 0] SI]}]
             if {$need > $reorder_latch_need} {
                 insert_lockup [lindex $from 0] [lindex $to 0] scan_lockup_${chain}_[incr index]
@@ -502,8 +507,8 @@ proc reorder_scan_chains {} {
 
     # Check and report
     set names {}
-    puts [format "%-6s %6s %7s %15s %15s %13s %15s %17s" chain flops leaves "leaf crossings" "gate crossings" \
-        "wire (um)" "pins below margin" "need (ps)"]
+    puts [format "%-5s %6s %6s %16s %16s %16s %16s %16s %7s" chain flops leaves "leaf crossings" "gate crossings" \
+        "link wire (um)" "hold pins short" "hold need (ps)" latches]
     foreach entry $chains {
         lassign $entry chain latch head flops
         lassign [chain_flops $latch] head traced
@@ -513,7 +518,7 @@ proc reorder_scan_chains {} {
         lappend names {*}[lmap flop $traced {[lindex $flop 0] getName}]
         lassign [dict get $before $chain] leaves_before gates_before wire_before short_before need_before
         lassign [chain_figures $traced $latch] leaves_after gates_after wire_after short_after need_after
-        puts [format "%-6d %6d %7d %7d -> %-5d %7d -> %-5d %6d -> %-6d %7d -> %-5d %8d -> %-6d %d latches added" \
+        puts [format "%-5d %6d %6d %7d -> %-5d %7d -> %-5d %7d -> %-5d %7d -> %-5d %7d -> %-5d %7d" \
             $chain [llength $traced] [lindex [dict get $after $chain] 1] $leaves_before $leaves_after \
             $gates_before $gates_after $wire_before $wire_after $short_before $short_after $need_before $need_after \
             [dict get $added $chain]]

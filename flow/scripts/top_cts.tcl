@@ -6,6 +6,8 @@ source flow/scripts/setup.tcl
 source flow/scripts/corners.tcl
 source flow/scripts/port_regions.tcl
 source flow/scripts/top_clock.tcl
+source flow/scripts/scan_stitch.tcl
+source flow/scripts/scan_reorder.tcl
 set corners {SS FF}
 read_db $build/4_place.odb
 read_corners $corners
@@ -502,6 +504,19 @@ incr added [balance_taps $interface_taps $target $delay_buffer clock_interface]
 puts "interface: $added delay buffers"
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Scan chains along the tree
+# ----------------------------------------------------------------------------
+reorder_scan_chains
+
+# Links between the tile rows run up to 190 um, and a QN that drives one
+# beside its functional loads breaks the slew limit, as the links stitched
+# at placement did before that stage's repair.
+set slvt [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $slvt
+repair_design
+unset_dont_use $slvt
 
 # ----------------------------------------------------------------------------
 # Port budgets on the built tree
