@@ -192,7 +192,16 @@ recover_hold 10.0 $corners
 repair_design -max_utilization [expr {100 * $utilization_max}]
 repair_timing -setup -setup_margin 5.0 -repair_tns 100 -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -max_utilization [expr {100 * $utilization_max}]
-repair_hold 10.0 -max_utilization [expr {100 * $utilization_max}]
+
+# Hold is mended with BUFx2 here, not with the delay cells. A new net is
+# timed without its wire, and the delay cells' weak drive then reads far
+# too fast at SS: in the top's candidate build an HB4xp67 added here on
+# rpt_ready gave 115 ps where the repair had counted on about 60, and the
+# port's clock-gate enable missed setup by 10.9 ps.
+set slvt [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $slvt
+repair_timing -hold -hold_margin 10.0 -max_utilization [expr {100 * $utilization_max}]
+unset_dont_use $slvt
 
 # ----------------------------------------------------------------------------
 # Legalize and route again

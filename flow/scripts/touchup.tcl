@@ -100,7 +100,11 @@ for {set round 0} {$round < 3} {incr round} {
 }
 set_max_transition 320.0 [current_design]
 
-repair_hold 5.0 -max_utilization [expr {100 * $utilization_max}]
+# BUFx2 for hold, for the reason given in eco.tcl
+set slvt [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $slvt
+repair_timing -hold -hold_margin 5.0 -max_utilization [expr {100 * $utilization_max}]
+unset_dont_use $slvt
 
 # ----------------------------------------------------------------------------
 # Legalize and route the touched nets
