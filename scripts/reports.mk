@@ -10,7 +10,7 @@ REPORT_THREADS   ?= 2
 REPORT_MEMORY_GB ?= 15
 export REPORTS REPORT_THREADS REPORT_MEMORY_GB
 
-.PHONY: report-layout report-regfile flat-timing
+.PHONY: report-layout report-regfile flat-timing hold-account
 
 # Both levels run, and the target fails if either failed.
 report-layout:
@@ -22,3 +22,12 @@ report-regfile:
 
 flat-timing:
 	./scripts/reports.sh flat
+
+# Hold buffers by repaired path and inserting stage, one level a session
+HOLD_THREADS ?= 4
+hold-account:
+	mkdir -p $(REPORTS)/hold
+	env HOLD_LEVEL=bfe_tile HOLD_BUILD=build/bfe_tile HOLD_OUT=$(REPORTS)/hold \
+	    openroad -no_init -no_splash -exit -threads $(HOLD_THREADS) -log $(REPORTS)/hold/bfe_tile.log scripts/hold_account.tcl
+	env HOLD_LEVEL=bfe_top HOLD_BUILD=build/bfe_top HOLD_OUT=$(REPORTS)/hold \
+	    openroad -no_init -no_splash -exit -threads $(HOLD_THREADS) -log $(REPORTS)/hold/bfe_top.log scripts/hold_account.tcl
