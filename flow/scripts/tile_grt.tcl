@@ -47,11 +47,8 @@ estimate_parasitics -global_routing
 repair_design
 legalize_routed
 
-# The margin covers what the hold repair, the legalization and the slew
-# repair below take back, 14 ps at SS in the build with chains along the
-# tree, and leaves the routed tile some slack for the ECO's sizing.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 15.0 -repair_tns 100 -max_utilization [expr {100 * $utilization_max}]
+repair_timing -setup -repair_tns 100 -max_utilization [expr {100 * $utilization_max}]
 
 # Hold buffers of the tree stage that the routed estimates no longer need
 global_route -start_incremental
