@@ -78,6 +78,14 @@ C2     tile    release make signoff  74,522  54.4%  +3.6         0             +
 C2     top     release signoff run   25,410  52.8%  +60.1        0             +6.7       0     0    3,852      clean_signoff_C2.rst
 C3     tile    release make signoff  74,522  54.4%  +3.6         0             +3.5       --    0    8,317      clean_signoff_C3.rst
 C3     top     release make signoff  25,410  52.8%  +60.1        0             +6.7       0     0    3,852      clean_signoff_C3.rst
+S12    tile    final (rebuild)       74,522  54.4%  +3.6         0             +3.5       0     0    8,317      hold_account_s12.rst
+S12    top     ECO (rebuild)         --      --     +82.1        0             -3.6       0     0    --         hold_account_s12.rst
+R2     tile    global route (trial)  --      --     -1.9         -0.007        +10.0      0     n/r  --         hold_recovery_s12.rst
+R2     top     global route (trial)  --      --     +18.6        0             +10.0      0     n/r  --         hold_recovery_s12.rst
+A      tile    final, signoff run    72,683  53.6%  -15.7        --            +3.2       0     0    8,193      hold_recovery_s12.rst
+B      tile    detailed route        --      --     --           --            --         0     n/r  --         tile_repeatability_s12.rst
+C      tile    touch-up              --      --     -36.7        --            +8.6       0     0    --         hold_recovery_s12.rst
+T      top     final, partial run    19,369  52.7%  +42.1        0             +8.6       0     0    3,453      hold_recovery_s12.rst
 =====  ======  ====================  ======  =====  ===========  ============  =========  ====  ===  =========  ===============================
 
 The RTL changed between runs (the tile between T3 and T7, the top before
@@ -86,8 +94,19 @@ tile's chain ends sit beside its clock pin. The floorplan check
 (``make check-floorplan``) was also run on broken databases, as recorded in
 check_floorplan_bad_input.rst.
 
+S12 is the rebuild of ``c6c8ff5`` in session 12, equal to C3 in every
+file that it wrote. Its top stopped after the ECO, since its touch-up was
+killed for memory. R2, A, B, C and T ran the flow of release 1.1 in work
+(``hold_recovery_s12.rst``). A, B and C are tiles, and T is the top on
+release 1.0.1's tile views.
+
 2 Current state
 ===============
+
+Release 1.1, the hold-buffer recovery, is in work on ``main`` and not
+signed off. Its tile candidates A and C miss setup at SS, and its top
+candidate T was built on release 1.0.1's tile views
+(``hold_recovery_s12.rst``).
 
 The current databases are those of C3, the one clean ``make signoff
 SIGNOFF_FLAGS=--release`` at commit ``c6c8ff5`` (tag ``v1.0.1``), from an
@@ -118,7 +137,9 @@ The older pictures ``bfe_tile_place.png``, ``bfe_top_place.png`` and
 
 Figures that rest on the SRAMs' typical-only views are estimates. The DRC
 of the top drew 792 of its 3,960 windows, as sign-off chooses them. The
-tile's placement and tree stages still mirror and repair in one session,
-and one rebuild of the tile's placement differed from C1
-(``top_repeatability_s10.rst`` 6), so the tile's repeatability rests on
-the clean builds that happened to agree.
+tile's mirroring runs in a session of its own since ``d90c2fb``, but its
+global-route stage gave a differing database in one run of four from the
+same input (``tile_repeatability_s12.rst``), so two whole builds of the
+new flow have not been shown equal. Candidate T's levels, routing, DRC,
+LVS, IR and function checks were not run, and neither were candidate C's
+sign-off checks.

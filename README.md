@@ -25,6 +25,12 @@ builds C2 and C3 of 1.0.1 gave byte-identical files at both levels
 (`runs/top_repeatability_s10.rst`, `runs/repeatability_s11/`). What
 stays open is listed under "Closed and open".
 
+The branch `main` has since moved on to release 1.1, the recovery of hold
+buffers, which is **not yet signed off** (section "Release 1.1 in work").
+Its flow builds both levels from the frozen RTL, but its views, figures
+and sign-off are not yet those of a release, so the targets table below
+still gives release 1.0.1.
+
 ## Targets and results
 
 Every figure comes from run C3, the clean `make signoff
@@ -60,6 +66,59 @@ recorded in `runs/README.rst`.
 | Four-state reset | no unknown control output | pass | `make xcheck` |
 | Scan shift | every chain flushes | 5 chains through all 12 tiles, pass on the final databases | `make scan-shift-top` |
 | CI | within 20 minutes | 1,226 s at the previous landing, in a fresh clone with an empty HOME | `.ci/run`, run by the landing |
+
+## Release 1.1 in work
+
+Release 1.0.1 carried 2,193 hold buffers in each tile and 7,817 in the top,
+all BUFx2 (`runs/hold_account_s12.rst`). Since commit `d90c2fb` the flow
+mends hold with the kit's delay cells HB1xp67 to HB4xp67 at the tree and
+global-route stages, takes out hold buffers that the later estimates no
+longer need before each hold repair at global route and in the ECO, and
+orders the scan chains of both levels along the clock tree
+(`runs/scan_reorder_s12.rst`). The tile's mirroring runs in a session of
+its own. No RTL, limit, constraint or port budget changed, and no repair
+step was dropped. The trials and candidate builds are recorded in
+`runs/hold_recovery_s12.rst`.
+
+The candidate builds of this work, against C3, are summarized below. A
+(commit `ab74f7e`) and C (`1f078ac`, with a setup margin at global route
+since taken out) are tiles. T (`1f078ac`) is the top, built on release
+1.0.1's tile views because no new tile existed when it started. None of
+them is a release build.
+
+| Figure | C3 tile | A | C | C3 top | T |
+|---|---|---|---|---|---|
+| Hold cells (BUFx2 and HB4xp67) | 2,193 | 381 | 374 | 7,817 | 1,762 |
+| Setup at SS | +3.6 ps | **-15.7 ps** | **-36.7 ps** | +60.1 ps | +42.1 ps |
+| Hold at SS / TT / FF | +10.2 / +7.8 / +3.5 ps | +14.5 / +15.1 / +3.2 ps | +20.6 / +14.6 / +8.6 ps | +8.8 / +7.5 / +6.7 ps | +10.7 / +13.7 / +8.6 ps |
+| Cell area | 8,317.2 um2 | 8,193.0 um2 | -- | 3,851.8 um2 | 3,453.0 um2 |
+| Power (TT, workload) | 10.38 mW | 10.34 mW | -- | 165.1 mW | 39.2 mW without the tiles (a) |
+| Port-register skew at SS | within 50 ps | 11.6 ps | -- | 44.8 ps | 44.9 ps |
+| Clock-pin slew at TT | 48.7 ps | 43.8 ps | -- | 47.1 ps | 45.4 ps |
+| Source | `runs/signoff/*_C3.txt` | sign-off run | flow logs | `runs/signoff/*_C3.txt` | sign-off run, ten checks |
+
+A's figures are from `signoff run signoff/bfe_tile.toml` on its databases,
+which passed every check but slack (the setup miss) and rebuilt (its views
+differ from the committed ones of 1.0.1). The hold targets of release 1.1
+(at most 1,096 in the tile and 3,908 in the top) are met in A and T, and
+the tile's cell-area goal of 8,237 um2 in A. A's setup miss lies on the
+register-file clock-gate enables launched by `ld_valid_q`, the paths that
+held C3 to +3.6 ps. These paths move by 10 to 30 ps with each routing of
+the tile: A's setup read -14.3 ps at global route, -26.6 ps routed and
+-15.1 ps after the ECO's whole re-route. Build C repaired setup to a 15 ps
+margin at global route (+12.2 ps there), but ended at -36.7 ps after the
+ECO and touch-up, so that margin was taken out again. C's column comes
+from the flow's touch-up log at SS, TT and FF, and it was not signed off.
+
+T passed slack, clocks, power, placement, parasitics, corners and sdc in
+`signoff run signoff/bfe_top.toml --only ...`. It failed electrical on one
+pin, `scan_out[4]` at 328.8 ps against 320 ps at SS. The reordered pclk
+chain ends 127 um from its port, and the port buffer sits by the chain's
+end latch. It failed record on its cell area and on power (a), which
+without the tiles' own runs counts the top's cells alone, and the goals
+check could not read the report cycles, since the bench was not among the
+checks run. Its routing, DRC, LVS, IR drop, function and logic checks were
+not run.
 
 ## Release 1.0.1
 
@@ -181,15 +240,39 @@ Closed:
   lane 3) is caught by a new special tone of the second sounding; the
   others have a proof or written arguments checked by `make survivors`
   (`doc/verification.rst` 5).
+- Account of release 1.0.1's hold buffers by repaired path and inserting
+  stage, from a rebuild of `c6c8ff5` equal to C3 file for file
+  (`runs/hold_account_s12.rst`, `make hold-account`).
+- Hold-buffer recovery in the flow (release 1.1 in work): delay cells at
+  the tree and global-route stages, recovery ahead of the hold repairs of
+  global route and ECO, and chains ordered along the tree at both levels.
+  The hold targets of 1.1 are met in candidates A (tile, 381 against at
+  most 1,096) and T (top, 1,762 against at most 3,908), with every chain
+  flushing on the reordered trees (`runs/hold_recovery_s12.rst`,
+  `runs/scan_reorder_s12.rst`).
 
 Open:
-- The tile's place and tree stages still run their repairs and the tree's
-  mirroring in one session. Every clean build (C1, C2, C3) gave the same
-  tile, but one
-  rebuild of the tile's placement beside another build differed from C1 in
-  52 bytes of its legal database (equal DEF and netlist) and then in its
-  tree (29,179 cells mirrored against 29,180). Its cause was not found
-  (`runs/top_repeatability_s10.rst` 6).
+- Release 1.1 is not made. The tile of the new flow misses setup at SS on
+  the register-file clock-gate enables launched by `ld_valid_q` (A -15.7
+  ps, C -36.7 ps), so neither level is signed off on `main`. The tile's
+  port registers sit 11.6 to 17.0 ps from the mean arrival (A), which
+  leaves about 30 ps of the 50 ps window for clocking its input registers
+  early. That is the next change: it gives `ld_valid_q`'s paths that time,
+  and by the account's figures it should also take one of the two delay
+  cells off each `ld_data` bit.
+- The views committed in `views/` are still those of release 1.0.1, so the
+  rebuilt check fails on a build of `main` at both levels, and the top's
+  record check follows its lower cell area. Both stand in
+  `signoff/pending` until the release build commits its views.
+- Candidate T is the top of the new flow on release 1.0.1's tile views, so
+  its levels check was not run, and it is no release build.
+- The tile's mirroring now runs in a session of its own, and two builds (A
+  and B) were equal through the tree stage. The global-route stage gave a
+  database that differs in 511 bytes in one run of four from the same
+  input, with equal DEF, routing guides, instances, nets and pins, and the
+  difference carries into later databases. Its cause was not found, and
+  the later stages of two builds were not compared
+  (`runs/tile_repeatability_s12.rst`).
 - Thin margins, all met: port-register skew 44.8 ps against 50 ps at SS,
   the worst slew 314.8 ps against 320 ps at SS, tile setup +3.6 ps and tile
   hold +3.5 ps at FF (an input path; the flat run's worst hold at FF is
@@ -207,7 +290,9 @@ Open:
   windows, as sign-off draws them.
 - The design has 2.3 times the placed cells of the specification's
   estimate of 396,000.
-- `signoff/pending` is empty, since no check is known to fail.
+- `signoff/pending` lists what a build of `main` is known to fail: the
+  tile's setup, the rebuilt checks of both levels, and the top's levels,
+  record and electrical checks (`scan_out[4]` in T).
 
 ## Tools
 
@@ -233,6 +318,7 @@ Icarus Verilog and Python 3 with NumPy.
 | `make signoff` | rebuilds both levels, runs `signoff` at both levels and the project's own reports (`signoff-tile`, `signoff-top`, `signoff-reports`); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make handoff` | the integration files, views, SDC, pin lists and manifest in `build/handoff` |
 | `make report-layout report-regfile flat-timing` | the project's own layout, register file and flat timing reports |
+| `make hold-account` | hold buffers of both levels by repaired path and inserting stage |
 | `make pictures` | the unit pictures of both routed levels |
 
 `build/` holds every result and is rebuilt from the committed files. A stage is
