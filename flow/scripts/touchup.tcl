@@ -73,10 +73,10 @@ for {set round 0} {$round < 3} {incr round} {
         set object [get_pins -quiet $pin]
         if {$object ne ""} {
             set net [get_nets -of_objects $object]
-        } elseif {$level eq "bfe_top" && [llength [get_ports -quiet $pin]]} {
+        } elseif {$level eq "bfe_top" && [set port [$block findBTerm $pin]] ne "NULL"} {
             # The port's net keeps its own name (scan_chain_end_4 for
             # scan_out[4], for example), so it is found from the port.
-            set net [get_nets -of_objects [get_ports $pin]]
+            set net [get_nets -quiet [[$port getNet] getName]]
         } else {
             continue
         }
