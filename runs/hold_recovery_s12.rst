@@ -197,9 +197,19 @@ counts the cells that feed an SRAM input and a gate together.
 T's one electrical miss is ``scan_out[4]``. The reordered pclk chain ends
 127 um from its port, at x 472 um against the port's 345 um, and the
 ECO's port buffer (BUFx4) stands beside the chain's end latch. The
-touch-up's slew search, which made 14 drivers stronger and then found
-none over its 305 ps bar, did not mend this pin, and why was not looked
-into.
+touch-up's slew search listed the port but looked its net up by the
+port's name, while the chain-end ports keep nets of their own
+(``scan_chain_end_4``), so it never made that buffer stronger. Commits
+``ee69d22`` and ``d56652c`` find the net through the port, and T's
+touch-up was run again with them::
+
+    slew round 0: 15 drivers over 305 ps, 15 made stronger
+    scan_out[4] driver port_buffer_37758 BUFx6f_ASAP7_75t_L
+    slew at scan_out[4]: 282.259796
+
+The slew is the flow's own reading at SS on the touch-up's extraction.
+Setup and hold after the second touch-up were as after the first
+(+59.1 ps and +8.5 ps in the flow).
 T's power (39.2 mW) counts the top's cells alone, since the tiles' own
 sign-off runs were not beside it, so it does not compare with C3's
 165.1 mW. The goals check found no report cycles, since the bench was not
@@ -215,8 +225,9 @@ um2) are met by A and T.
   50 ps. That gives the paths from ``ld_valid_q`` the time they lack and,
   by the account's figures, should take one of the two delay cells off
   each ``ld_data`` bit.
-- ``scan_out[4]``: the reorder should end each chain at the group
-  nearest its end pin.
+- ``scan_out[4]``: the reorder could end each chain at the group nearest
+  its end pin, which would shorten the port's wire. Sign-off's electrical
+  check was not run again on T after the touch-up's fix.
 - A tile and a top of the new flow built together, with views committed
   and a whole release run. T was built on release 1.0.1's tile views,
   and its routing, DRC, LVS, IR drop, function, logic and levels checks

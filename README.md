@@ -113,8 +113,11 @@ from the flow's touch-up log at SS, TT and FF, and it was not signed off.
 T passed slack, clocks, power, placement, parasitics, corners and sdc in
 `signoff run signoff/bfe_top.toml --only ...`. It failed electrical on one
 pin, `scan_out[4]` at 328.8 ps against 320 ps at SS. The reordered pclk
-chain ends 127 um from its port, and the port buffer sits by the chain's
-end latch. It failed record on its cell area and on power (a), which
+chain ends 127 um from its port, and the touch-up's slew search looked the
+port's net up by the port's name, which the chain-end nets do not carry.
+With that fixed (`d56652c`), T's touch-up made the port buffer a BUFx6f,
+and the flow reads 282.3 ps there; sign-off's electrical check was not run
+again. It failed record on its cell area and on power (a), which
 without the tiles' own runs counts the top's cells alone, and the goals
 check could not read the report cycles, since the bench was not among the
 checks run. Its routing, DRC, LVS, IR drop, function and logic checks were
