@@ -208,8 +208,12 @@ touch-up was run again with them::
     slew at scan_out[4]: 282.259796
 
 The slew is the flow's own reading at SS on the touch-up's extraction.
-Setup and hold after the second touch-up were as after the first
-(+59.1 ps and +8.5 ps in the flow).
+Setup and hold after the second touch-up were as after the first (+59.1
+ps and +8.5 ps in the flow). Sign-off's electrical check on the new final
+files then passed at every corner and mode, with the worst slew 304.8 ps
+at SS on ``_11566_/A`` and ``scan_out[4]`` at 276.8 ps at TT
+(``runs/signoff/bfe_top_T2_electrical_s12.txt``). Its only failure was the
+pending row for this pin, since taken out.
 T's power (39.2 mW) counts the top's cells alone, since the tiles' own
 sign-off runs were not beside it, so it does not compare with C3's
 165.1 mW. The goals check found no report cycles, since the bench was not
@@ -226,8 +230,8 @@ um2) are met by A and T.
   by the account's figures, should take one of the two delay cells off
   each ``ld_data`` bit.
 - ``scan_out[4]``: the reorder could end each chain at the group nearest
-  its end pin, which would shorten the port's wire. Sign-off's electrical
-  check was not run again on T after the touch-up's fix.
+  its end pin, which would shorten the port's wire. Only the electrical
+  check was run again on T after the touch-up's fix.
 - A tile and a top of the new flow built together, with views committed
   and a whole release run. T was built on release 1.0.1's tile views,
   and its routing, DRC, LVS, IR drop, function, logic and levels checks

@@ -116,8 +116,8 @@ pin, `scan_out[4]` at 328.8 ps against 320 ps at SS. The reordered pclk
 chain ends 127 um from its port, and the touch-up's slew search looked the
 port's net up by the port's name, which the chain-end nets do not carry.
 With that fixed (`d56652c`), T's touch-up made the port buffer a BUFx6f,
-and the flow reads 282.3 ps there; sign-off's electrical check was not run
-again. It failed record on its cell area and on power (a), which
+and sign-off's electrical check then passed, with the worst slew 304.8 ps
+at SS (`runs/signoff/bfe_top_T2_electrical_s12.txt`). It failed record on its cell area and on power (a), which
 without the tiles' own runs counts the top's cells alone, and the goals
 check could not read the report cycles, since the bench was not among the
 checks run. Its routing, DRC, LVS, IR drop, function and logic checks were
@@ -294,8 +294,8 @@ Open:
 - The design has 2.3 times the placed cells of the specification's
   estimate of 396,000.
 - `signoff/pending` lists what a build of `main` is known to fail: the
-  tile's setup, the rebuilt checks of both levels, and the top's levels,
-  record and electrical checks (`scan_out[4]` in T).
+  tile's setup, the rebuilt checks of both levels, and the top's levels
+  and record checks.
 
 ## Tools
 
