@@ -12,7 +12,7 @@ SCAN_ORDER = flow/scripts/scan_stitch.tcl flow/scripts/scan_reorder.tcl
 tile-cts: tile-place
 	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
 	$(STAGE) $(TILE)/5_cts.stamp $(TILE)/5_cts.odb \
-	    $(TILE)/4_place.odb $(TILE_SDC) $(SETUP) $(CORNERS) $(SCAN_ORDER) flow/bfe_tile/settings.tcl flow/scripts/tile_cts.tcl flow/scripts/tile_cts_mirror.tcl -- \
+	    $(TILE)/4_place.odb $(TILE_SDC) $(SETUP) $(CORNERS) $(SCAN_ORDER) flow/bfe_tile/settings.tcl flow/scripts/enable_lead.tcl flow/scripts/tile_cts.tcl flow/scripts/tile_cts_mirror.tcl -- \
 	    sh -c 'env FLOW_LEVEL=bfe_tile $(OPENROAD) -log $(TILE)/5_cts.log flow/scripts/tile_cts.tcl && \
 	        env FLOW_LEVEL=bfe_tile $(OPENROAD) -log $(TILE)/5_mirror.log flow/scripts/tile_cts_mirror.tcl'
 

@@ -6,6 +6,7 @@ source flow/scripts/setup.tcl
 source flow/scripts/corners.tcl
 source flow/scripts/scan_stitch.tcl
 source flow/scripts/scan_reorder.tcl
+source flow/scripts/enable_lead.tcl
 set corners {SS FF}
 read_db $build/4_place.odb
 read_corners $corners
@@ -94,11 +95,6 @@ for {set step 0} {$step < 6} {incr step} {
 detailed_placement -max_displacement $max_displacement
 
 # ----------------------------------------------------------------------------
-# Scan chains along the tree
-# ----------------------------------------------------------------------------
-reorder_scan_chains
-
-# ----------------------------------------------------------------------------
 # Port budgets on the built tree
 # ----------------------------------------------------------------------------
 # Reading the SDC again with the tree marked as built refers the port delays
@@ -106,6 +102,16 @@ reorder_scan_chains
 set ::clock_tree_built 1
 read_sdc constraints/$level.flow.sdc
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Launch registers of the register file's clock-gate enables, one buffer early
+# ----------------------------------------------------------------------------
+lead_enable_launchers
+
+# ----------------------------------------------------------------------------
+# Scan chains along the tree
+# ----------------------------------------------------------------------------
+reorder_scan_chains
 
 # ----------------------------------------------------------------------------
 # Timing repair at SS and FF
