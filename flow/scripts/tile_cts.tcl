@@ -58,8 +58,15 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # The tree builder balances the 32 gated branches of the register file
 # against the free branch by its own estimate only. Buffers at the root of
-# the gated branch move the gates and their flops later until the two
-# branches' median arrivals at SS differ by less than half a buffer.
+# the gated branch move the gates and their flops later until the gated
+# branch's median arrival at SS lies within half a buffer of gated_lag after
+# the free branch's. Each gate is clocked some 150 ps before its registers,
+# so its enable has that much less of the cycle than a path between
+# registers, and these enables held the tile's setup in candidates A and D
+# (runs/enable_lead_s13.rst). gated_lag gives them back one buffer; the
+# register file's read paths, which had 75 ps to spare in A, give it up.
+# The gated branch is the clock port's load from which a clock gate is
+# reached; the free branch may start with the tree builder's delay buffers.
 proc median_arrival {pins} {
     set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
     return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
@@ -75,17 +82,39 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     }
 }
 
+proc reaches_clock_gate {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+        return 1
+    }
+    if {![string match BUF* $master]} {
+        return 0
+    }
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+            if {[reaches_clock_gate [$iterm getInst]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 set clock_port_net [get_nets clk]
 set gate_step 30.0
+set gated_lag 25.0    ;# ps
 for {set step 0} {$step < 6} {incr step} {
     set lag [expr {[median_arrival $free_pins] - [median_arrival $gated_pins]}]
     puts [format "gated branch %.1f ps ahead of the free branch" $lag]
-    if {$lag < $gate_step / 2} break
+    if {$lag + $gated_lag < $gate_step / 2} break
     set branch {}
     foreach pin [get_pins -of_objects $clock_port_net -filter "direction == input"] {
-        if {![string match clkbuf_regs_* [get_full_name [get_cells -of_objects $pin]]]} {
+        if {[reaches_clock_gate [sta::sta_to_db_inst [get_cells -of_objects $pin]]]} {
             lappend branch [get_full_name $pin]
         }
+    }
+    if {[llength $branch] == 0} {
+        error "gated branch delay: no load of the clock port reaches a clock gate"
     }
     insert_buffer -buffer_cell $clock_buffer -load_pins $branch \
         -buffer_name clock_gate_delay_$step -net_name clock_gate_branch_$step
