@@ -38,7 +38,7 @@ tile-eco: tile-drt
 tile-touchup: tile-eco
 	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
 	$(STAGE) $(TILE)/7_touchup.stamp $(TILE)/7_touchup.odb \
-	    $(TILE)/7_eco.odb $(TILE)/7_eco.spef $(TILE_SDC) $(SETUP) $(CORNERS) flow/bfe_tile/settings.tcl flow/scripts/touchup.tcl -- \
+	    $(TILE)/7_eco.odb $(TILE)/7_eco.spef $(TILE_SDC) $(SETUP) $(CORNERS) flow/bfe_tile/settings.tcl flow/scripts/port_hold.tcl flow/scripts/touchup.tcl -- \
 	    env FLOW_LEVEL=bfe_tile $(OPENROAD) -log $(TILE)/7_touchup.log flow/scripts/touchup.tcl
 
 tile-final: tile-touchup
@@ -97,7 +97,7 @@ top-eco: top-drt
 top-touchup: top-eco
 	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
 	$(STAGE) $(TOP)/7_touchup.stamp $(TOP)/7_touchup.odb \
-	    $(TOP)/7_eco.odb $(TOP)/7_eco.spef $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) flow/bfe_top/settings.tcl flow/scripts/touchup.tcl -- \
+	    $(TOP)/7_eco.odb $(TOP)/7_eco.spef $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) flow/bfe_top/settings.tcl flow/scripts/port_hold.tcl flow/scripts/touchup.tcl -- \
 	    env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/7_touchup.log flow/scripts/touchup.tcl
 
 top-final: top-touchup

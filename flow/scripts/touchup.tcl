@@ -9,6 +9,7 @@
 
 source flow/scripts/setup.tcl
 source flow/scripts/corners.tcl
+source flow/scripts/port_hold.tcl
 read_db $build/7_eco.odb
 set corners {SS TT FF}
 read_corners $corners
@@ -107,6 +108,10 @@ set slvt [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt
 repair_timing -hold -hold_margin 5.0 -max_utilization [expr {100 * $utilization_max}]
 unset_dont_use $slvt
+
+# Port inputs at each corner against the reference register that sign-off
+# takes at that corner alone (port_hold.tcl)
+mend_port_hold [lmap clock [all_clocks] {get_name $clock}] $corners 5.0 BUFx2_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Legalize and route the touched nets
