@@ -145,8 +145,13 @@ reorder_scan_chains
 # ----------------------------------------------------------------------------
 # Timing repair at SS and FF
 # ----------------------------------------------------------------------------
+# The margin is for the routing: from global route to the routed tile,
+# setup at SS fell by 12 to 24 ps in candidates A, D and F, and the ECO
+# and touch-up can give back only what sizing and Vt allow on the
+# register file's enables. With the enables led and the gated branch
+# delayed, the margin is met here (trial G, runs/enable_lead_s13.rst).
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_utilization [expr {100 * $utilization_max}]
+repair_timing -setup -setup_margin 20.0 -repair_tns 100 -max_utilization [expr {100 * $utilization_max}]
 
 # The margin covers the tile's hold inside the top, which reads a few ps
 # worse.

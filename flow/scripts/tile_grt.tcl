@@ -47,8 +47,11 @@ estimate_parasitics -global_routing
 repair_design
 legalize_routed
 
+# The margin of the tree stage, for the routing (tile_cts.tcl). In build C
+# a margin here alone reached +12.2 ps but ended at -36.7 ps, while the
+# enables from ld_valid_q could not yet be repaired to their limit.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_utilization [expr {100 * $utilization_max}]
+repair_timing -setup -setup_margin 20.0 -repair_tns 100 -max_utilization [expr {100 * $utilization_max}]
 
 # Hold buffers of the tree stage that the routed estimates no longer need
 global_route -start_incremental
