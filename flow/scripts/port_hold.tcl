@@ -19,7 +19,8 @@
 # with the tree marked as built.
 
 # ps by which the session's reference register is clocked after the one
-# that sign-off takes at the corner alone (at least 0), with the two names
+# that sign-off takes at the corner alone (negative where before), with the
+# two names
 proc reference_offset {clock corner} {
     lassign [::clock_arrival::measure $clock] name pins means
     if {![dict exists $means $corner]} {
@@ -45,12 +46,12 @@ proc reference_offset {clock corner} {
         }
     }
     set alone_time [dict get [::clock_arrival::at_vertex [lindex [$alone vertices] 0] rise 1] $name $corner]
-    set offset 0.0
+    set offset -1e9
     set session_name ""
     foreach pin $chosen {
         set time [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $name $corner]
         set late [sta::time_sta_ui [expr {$time - $alone_time}]]
-        if {$late >= $offset} {
+        if {$late > $offset} {
             set offset $late
             set session_name [sta::get_full_name $pin]
         }
@@ -74,6 +75,7 @@ proc mend_port_hold {clocks corners margin cell} {
         dict set offsets $corner 0.0
         foreach clock $clocks {
             lassign [reference_offset $clock $corner] offset session alone
+            # An earlier reference only makes the session's hold pessimistic.
             dict set offsets $corner [expr {max([dict get $offsets $corner], $offset)}]
             puts [format "port hold: at %s the session's reference of %s, %s, is clocked %.1f ps after sign-off's, %s" \
                 $corner $clock $session $offset $alone]
