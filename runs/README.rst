@@ -86,6 +86,10 @@ A      tile    final, signoff run    72,683  53.6%  -15.7        --            +
 B      tile    detailed route        --      --     --           --            --         0     n/r  --         tile_repeatability_s12.rst
 C      tile    touch-up              --      --     -36.7        --            +8.6       0     0    --         hold_recovery_s12.rst
 T      top     final, partial run    19,369  52.7%  +42.1        0             +8.6       0     0    3,453      hold_recovery_s12.rst
+D      tile    final, timing run     --      --     -6.0         -0.012        -4.3       0     0    --         enable_lead_s13.rst
+E      tile    final (D again)       --      --     -6.0         -0.012        +9.6       0     0    --         enable_lead_s13.rst
+F      tile    final, timing run     --      --     +5.9         0             +9.9       0     0    --         enable_lead_s13.rst
+G      tile    ECO (stopped)         --      --     +3.0         0             +5.6       0     n/r  --         enable_lead_s13.rst
 =====  ======  ====================  ======  =====  ===========  ============  =========  ====  ===  =========  ===============================
 
 The RTL changed between runs (the tile between T3 and T7, the top before
@@ -106,7 +110,14 @@ release 1.0.1's tile views.
 Release 1.1, the hold-buffer recovery, is in work on ``main`` and not
 signed off. Its tile candidates A and C miss setup at SS, and its top
 candidate T was built on release 1.0.1's tile views
-(``hold_recovery_s12.rst``).
+(``hold_recovery_s12.rst``). In session 13, D (the enables' launch
+registers clocked early) missed by 6.0 ps and failed hold at FF on port
+inputs, a flow error since mended; E repeated D in every file; F (with
+the gated branch delayed and port hold) passed sign-off's timing checks
+with +5.9 ps of setup; G, the flow of ``main`` with a 20 ps setup margin,
+was stopped in its ECO at +3.0 ps routed (``enable_lead_s13.rst``). D's
+and F's rows give sign-off's ``--only timing`` figures, E's and G's the
+flow's; their Hold column is the worst corner.
 
 The current databases are those of C3, the one clean ``make signoff
 SIGNOFF_FLAGS=--release`` at commit ``c6c8ff5`` (tag ``v1.0.1``), from an
@@ -139,7 +150,8 @@ Figures that rest on the SRAMs' typical-only views are estimates. The DRC
 of the top drew 792 of its 3,960 windows, as sign-off chooses them. The
 tile's mirroring runs in a session of its own since ``d90c2fb``, but its
 global-route stage gave a differing database in one run of four from the
-same input (``tile_repeatability_s12.rst``), so two whole builds of the
-new flow have not been shown equal. Candidate T's levels, routing, DRC,
+same input (``tile_repeatability_s12.rst``). Builds D and E of session 13
+were equal in every file from the tree stage to the views
+(``repeatability_s13/``); F and G were built once. Candidate T's levels, routing, DRC,
 LVS, IR and function checks were not run, and neither were candidate C's
 sign-off checks.

@@ -69,6 +69,55 @@ recorded in `runs/README.rst`.
 
 ## Release 1.1 in work
 
+### Tile setup (session 13)
+
+Candidate A's setup miss lies on the enables of the register file's 32
+clock gates: each gate is clocked at the root of its branch, about 160 ps
+before the registers that launch its enable, and the cells on the
+enables from `ld_valid_q` were at their largest sizes, so the ECO's
+sizing could not mend them (`runs/enable_lead_s13.rst`). Three changes
+address it at the tree stage, where the room is made, and one mends a
+flow error in port hold:
+
+- `flow/scripts/enable_lead.tcl`: the 16 registers that launch paths
+  into the register file within 40 ps of their limit are clocked 35 to
+  55 ps early by new clock buffers on their parent buffer's input net,
+  within 45 ps of the mean arrival for port registers (`ld_valid_q`) and
+  with 60 ps kept on their own inputs.
+- `flow/scripts/tile_cts.tcl`: the gated branch runs one buffer (25 ps)
+  after the free branch, which the read paths pay from their 75 ps, and
+  the tree and global-route stages repair setup to a 20 ps margin for the
+  routing, which took 12 to 24 ps in A, D and F.
+- `flow/scripts/port_hold.tcl`: with three corners loaded the SDC's
+  reference register for port budgets is not the one that sign-off takes
+  at each corner alone; in D it was clocked 14.8 ps later at FF, so the
+  flow read +9.6 ps of hold on `cfg_threshold[12]` where sign-off read
+  -4.3 ps. The touch-up now holds port inputs to sign-off's reference.
+
+Builds D and E (commit `b05b7f6`, the lead alone) were equal in every
+saved file from the tree stage to the views
+(`runs/repeatability_s13/bfe_tile_checksums_D_E.txt`), which closes the
+repeatability item of session 12. Tile builds of this session, setup at
+SS in ps:
+
+| Build | Commit | Change | Tree | Global route | Routed | After ECO | Touch-up | Sign-off |
+|---|---|---|---|---|---|---|---|---|
+| A | `ab74f7e` | session 12's flow | +0.3 | -14.3 | -26.6 | -15.1 | -15.7 | -15.7 |
+| D | `b05b7f6` | enable lead | +1.2 | -5.0 | -28.5 | -14.5 | -6.0 | -6.0, hold -4.3 at FF (a) |
+| E | `b05b7f6` | D again | equal to D in every file | | | | | |
+| F | `0b7dd7e` | and gated lag, port hold | +0.5 | -1.7 | -18.9 | -8.2 | **+5.9** | see (b) |
+| G | `c34a152` | and 20 ps margin | +20.1 | +4.5 | **+3.0** | (c) | (c) | (c) |
+
+(a) `signoff run signoff/bfe_tile.toml --only timing` on D: setup on
+`ld_valid_q` to a gate's enable, and hold on 13 port inputs at FF, the
+flow error that `port_hold.tcl` mends; clocks, electrical and sdc passed.
+(b) F's touch-up read hold +10.4/+16.1/+8.8 ps at SS/TT/FF, 429 hold
+cells (374 HB4xp67, 55 BUFx2) and 16 lead buffers; its sign-off is
+described in `runs/enable_lead_s13.rst` 6.
+(c) G was in its ECO when the session ended; its ECO's sizing read
++5.3 ps before the re-route. It is the build of `main`'s flow, and it was
+not finished.
+
 Release 1.0.1 carried 2,193 hold buffers in each tile and 7,817 in the top,
 all BUFx2 (`runs/hold_account_s12.rst`). Since commit `d90c2fb` the flow
 mends hold with the kit's delay cells HB1xp67 to HB4xp67 at the tree and
@@ -246,6 +295,10 @@ Closed:
 - Account of release 1.0.1's hold buffers by repaired path and inserting
   stage, from a rebuild of `c6c8ff5` equal to C3 file for file
   (`runs/hold_account_s12.rst`, `make hold-account`).
+- The tile's repeatability in every saved file: builds D and E of commit
+  `b05b7f6`, side by side at 8 threads from the same placed database,
+  were equal from the tree stage to the GDS and views
+  (`runs/repeatability_s13/bfe_tile_checksums_D_E.txt`).
 - Hold-buffer recovery in the flow (release 1.1 in work): delay cells at
   the tree and global-route stages, recovery ahead of the hold repairs of
   global route and ECO, and chains ordered along the tree at both levels.
@@ -255,27 +308,30 @@ Closed:
   `runs/scan_reorder_s12.rst`).
 
 Open:
-- Release 1.1 is not made. The tile of the new flow misses setup at SS on
-  the register-file clock-gate enables launched by `ld_valid_q` (A -15.7
-  ps, C -36.7 ps), so neither level is signed off on `main`. The tile's
-  port registers sit 11.6 to 17.0 ps from the mean arrival (A), which
-  leaves about 30 ps of the 50 ps window for clocking its input registers
-  early. That is the next change: it gives `ld_valid_q`'s paths that time,
-  and by the account's figures it should also take one of the two delay
-  cells off each `ld_data` bit.
+- Release 1.1 is not made. The tile's setup is met in candidate F
+  (`0b7dd7e`: sign-off's timing checks give +5.9 ps of setup at SS and
+  +9.9 ps of hold at FF, `runs/signoff/bfe_tile_F_timing_s13.txt`), with
+  its enables' launch registers clocked early and its gated branch delayed
+  (`runs/enable_lead_s13.rst`). `main` adds a 20 ps setup margin at the
+  tree and global route; its build G read +3.0 ps routed, against F's
+  -18.9 ps, and was stopped in its ECO by the session's end. No whole
+  sign-off run was made on a tile of this session, and no top was built
+  on one, so the levels, rebuilt and record checks, the top and the
+  release build remain.
+- F's port-register skew is 43.8 ps at SS against 50 ps, on `ld_valid_q`,
+  whose lead of about 28 ps the port window allows (A: 11.6 ps); the
+  enable lead keeps a port register within 45 ps of the mean at the tree
+  stage.
 - The views committed in `views/` are still those of release 1.0.1, so the
   rebuilt check fails on a build of `main` at both levels, and the top's
   record check follows its lower cell area. Both stand in
   `signoff/pending` until the release build commits its views.
 - Candidate T is the top of the new flow on release 1.0.1's tile views, so
   its levels check was not run, and it is no release build.
-- The tile's mirroring now runs in a session of its own, and two builds (A
-  and B) were equal through the tree stage. The global-route stage gave a
-  database that differs in 511 bytes in one run of four from the same
-  input, with equal DEF, routing guides, instances, nets and pins, and the
-  difference carries into later databases. Its cause was not found, and
-  the later stages of two builds were not compared
-  (`runs/tile_repeatability_s12.rst`).
+- The global-route stage of session 12 gave a tile database that differed
+  in 511 bytes in one run of four (`runs/tile_repeatability_s12.rst`); its
+  cause was not found. It did not recur in builds D and E, which were
+  equal in every file.
 - Thin margins, all met: port-register skew 44.8 ps against 50 ps at SS,
   the worst slew 314.8 ps against 320 ps at SS, tile setup +3.6 ps and tile
   hold +3.5 ps at FF (an input path; the flat run's worst hold at FF is
@@ -293,9 +349,15 @@ Open:
   windows, as sign-off draws them.
 - The design has 2.3 times the placed cells of the specification's
   estimate of 396,000.
-- `signoff/pending` lists what a build of `main` is known to fail: the
-  tile's setup, the rebuilt checks of both levels, and the top's levels
-  and record checks.
+- `signoff/pending` lists what a build of `main` is known or expected to
+  fail: the tile's slack row (met in F, not yet shown for `main`'s flow),
+  the rebuilt checks of both levels, and the top's levels and record
+  checks.
+- The flow read port-input hold at FF up to 14.8 ps better than sign-off
+  (D), because with three corners loaded the SDC's reference register
+  differs from the one sign-off takes at each corner alone. The touch-up
+  now holds port inputs to sign-off's reference (`flow/scripts/port_hold.tcl`);
+  it has run on tiles D (trial) and F, not yet at the top.
 
 ## Tools
 
