@@ -86,7 +86,7 @@ D1       8296e9f    --      -5.9    --      --      --        (stopped)
 D        b05b7f6    +1.2    -5.0    -28.5   -14.5   -6.0      -6.0 (a)
 E        b05b7f6    equal to D in every file (section 4)
 F        0b7dd7e    +0.5    -1.7    -18.9   -8.2    +5.9      +5.9 (b)
-G        c34a152    +20.1   +4.5    +3.0    (c)     (c)       (c)
+G        c34a152    +20.1   +4.5    +3.0    +3.0    (c)       (c)
 =======  =========  ======  ======  ======  ======  ========  ===============
 
 (a) ``signoff run signoff/bfe_tile.toml --only timing`` on D's final
@@ -98,7 +98,7 @@ passed.
 
 (b) Section 6.
 
-(c) G was in its ECO when the session ended (section 6).
+(c) G was in its touch-up when the session ended (section 6).
 
 In D the 16 led registers took 35.0 to 55.4 ps of lead at the tree
 stage (``ld_valid_q`` 35.0 ps by two buffers in a row, with 50.2 ps of
@@ -170,8 +170,10 @@ G adds the 20 ps setup margin at the tree and global-route stages
 (``c34a152``), the flow of ``main``. It read +20.1 ps after the tree,
 +4.5 ps at global route (worst on ``u_seq/stage_kind[10][2]`` into the
 register file), and +3.0 ps routed, against F's -18.9 ps there; the
-ECO's sizing then read +5.3 ps before its re-route. The session ended
-there, so G has no touch-up, final files or sign-off.
+ECO's sizing read +5.3 ps before its re-route, and after it +3.0 ps of
+setup and -21.1 ps of hold (F: -8.2 and -20.3 ps, which F's touch-up
+mended). The session ended in G's touch-up, so G has no final files or
+sign-off.
 
 7 Not checked
 =============
@@ -180,6 +182,7 @@ D, E, F and G started from A's placed database; their synthesis,
 floorplan, grid, scan and placement stages were not run again (their
 stamps matched A's). F's port-register skew of 43.8 ps at SS leaves
 6.2 ps of the window, the cost of ``ld_valid_q``'s lead. A top build on
-D's views (TD) was in its ECO when the session ended, so the touch-up's
+D's views (TD) read +70.2 ps of setup and -40.4 ps of hold routed, before
+its ECO's repair, and was in its ECO when the session ended, so the touch-up's
 port hold was not run at the top, and no top was built on F or G. F and G
 were not built twice, and no whole sign-off run was made on D, F or G.
