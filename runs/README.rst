@@ -89,7 +89,7 @@ T      top     final, partial run    19,369  52.7%  +42.1        0             +
 D      tile    final, timing run     --      --     -6.0         -0.012        -4.3       0     0    --         enable_lead_s13.rst
 E      tile    final (D again)       --      --     -6.0         -0.012        +9.6       0     0    --         enable_lead_s13.rst
 F      tile    final, timing run     --      --     +5.9         0             +9.9       0     0    --         enable_lead_s13.rst
-G      tile    ECO (stopped)         --      --     +3.0         0             -21.1      0     0    --         enable_lead_s13.rst
+G      tile    touch-up              --      --     +13.0        0             +7.8       0     0    --         enable_lead_s13.rst
 =====  ======  ====================  ======  =====  ===========  ============  =========  ====  ===  =========  ===============================
 
 The RTL changed between runs (the tile between T3 and T7, the top before
@@ -115,7 +115,8 @@ registers clocked early) missed by 6.0 ps and failed hold at FF on port
 inputs, a flow error since mended; E repeated D in every file; F (with
 the gated branch delayed and port hold) passed sign-off's timing checks
 with +5.9 ps of setup; G, the flow of ``main`` with a 20 ps setup margin,
-read +3.0 ps routed and after its ECO and was stopped in its touch-up (``enable_lead_s13.rst``). D's
+read +3.0 ps routed and +13.0 ps after its touch-up, and the session
+ended before its final files (``enable_lead_s13.rst``). D's
 and F's rows give sign-off's ``--only timing`` figures, E's and G's the
 flow's; their Hold column is the worst corner.
 

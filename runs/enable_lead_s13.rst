@@ -86,7 +86,7 @@ D1       8296e9f    --      -5.9    --      --      --        (stopped)
 D        b05b7f6    +1.2    -5.0    -28.5   -14.5   -6.0      -6.0 (a)
 E        b05b7f6    equal to D in every file (section 4)
 F        0b7dd7e    +0.5    -1.7    -18.9   -8.2    +5.9      +5.9 (b)
-G        c34a152    +20.1   +4.5    +3.0    +3.0    (c)       (c)
+G        c34a152    +20.1   +4.5    +3.0    +3.0    +13.0     (c)
 =======  =========  ======  ======  ======  ======  ========  ===============
 
 (a) ``signoff run signoff/bfe_tile.toml --only timing`` on D's final
@@ -98,7 +98,7 @@ passed.
 
 (b) Section 6.
 
-(c) G was in its touch-up when the session ended (section 6).
+(c) Not run; the session ended after G's touch-up (section 6).
 
 In D the 16 led registers took 35.0 to 55.4 ps of lead at the tree
 stage (``ld_valid_q`` 35.0 ps by two buffers in a row, with 50.2 ps of
@@ -172,8 +172,9 @@ G adds the 20 ps setup margin at the tree and global-route stages
 register file), and +3.0 ps routed, against F's -18.9 ps there; the
 ECO's sizing read +5.3 ps before its re-route, and after it +3.0 ps of
 setup and -21.1 ps of hold (F: -8.2 and -20.3 ps, which F's touch-up
-mended). The session ended in G's touch-up, so G has no final files or
-sign-off.
+mended). G's touch-up changed 66 cells, added no port-hold cell, and read
++13.0 ps of setup and +25.2/+15.2/+7.8 ps of hold at SS/TT/FF. The session
+ended there, so G has no final files, views or sign-off.
 
 7 Not checked
 =============

@@ -106,7 +106,7 @@ SS in ps:
 | D | `b05b7f6` | enable lead | +1.2 | -5.0 | -28.5 | -14.5 | -6.0 | -6.0, hold -4.3 at FF (a) |
 | E | `b05b7f6` | D again | equal to D in every file | | | | | |
 | F | `0b7dd7e` | and gated lag, port hold | +0.5 | -1.7 | -18.9 | -8.2 | **+5.9** | see (b) |
-| G | `c34a152` | and 20 ps margin | +20.1 | +4.5 | **+3.0** | +3.0 | (c) | (c) |
+| G | `c34a152` | and 20 ps margin | +20.1 | +4.5 | **+3.0** | +3.0 | **+13.0** | not run (c) |
 
 (a) `signoff run signoff/bfe_tile.toml --only timing` on D: setup on
 `ld_valid_q` to a gate's enable, and hold on 13 port inputs at FF, the
@@ -114,10 +114,10 @@ flow error that `port_hold.tcl` mends; clocks, electrical and sdc passed.
 (b) F's touch-up read hold +10.4/+16.1/+8.8 ps at SS/TT/FF, 429 hold
 cells (374 HB4xp67, 55 BUFx2) and 16 lead buffers; its sign-off is
 described in `runs/enable_lead_s13.rst` 6.
-(c) G was in its touch-up when the session ended. After its ECO it read
-+3.0 ps of setup and -21.1 ps of hold, as F did before its touch-up
-(-20.3 ps), which F's touch-up mended. G is the build of `main`'s flow,
-and it was not finished.
+(c) After its ECO, G read +3.0 ps of setup and -21.1 ps of hold, as F
+did before its touch-up (-20.3 ps); its touch-up read +13.0 ps of setup
+and +25.2/+15.2/+7.8 ps of hold at SS/TT/FF. G is the build of `main`'s
+flow; the session ended before its final files, views and sign-off.
 
 Release 1.0.1 carried 2,193 hold buffers in each tile and 7,817 in the top,
 all BUFx2 (`runs/hold_account_s12.rst`). Since commit `d90c2fb` the flow
@@ -314,9 +314,9 @@ Open:
   +9.9 ps of hold at FF, `runs/signoff/bfe_tile_F_timing_s13.txt`), with
   its enables' launch registers clocked early and its gated branch delayed
   (`runs/enable_lead_s13.rst`). `main` adds a 20 ps setup margin at the
-  tree and global route; its build G read +3.0 ps routed (F -18.9 ps) and
-  +3.0 ps after its ECO, and was stopped in its touch-up by the session's
-  end. No whole
+  tree and global route; its build G read +3.0 ps routed (F -18.9 ps)
+  and +13.0 ps after its touch-up (the flow's figure), and the session
+  ended before its final files and sign-off. No whole
   sign-off run was made on a tile of this session, and no top was built
   on one, so the levels, rebuilt and record checks, the top and the
   release build remain.
