@@ -189,7 +189,13 @@ puts "clock leaves split: $split"
 # A hold buffer taken out leaves its loads on its input net without their
 # wires, which reads early and so errs on the safe side for hold.
 recover_hold 10.0 $corners
-repair_design -max_utilization [expr {100 * $utilization_max}]
+# The ECO routes every net again after this repair, and that moved the
+# slews near the limit: in G, write_data[109] driven by an OAI21x1 (no
+# stronger cell of its kind) read 313.5 ps on the detailed route and
+# 322.1 ps after the ECO's routing. The repair keeps a 5% slew margin
+# (304 ps, the touch-up's search limit) so that such nets are buffered
+# here, where buffers may still be added.
+repair_design -slew_margin 5 -max_utilization [expr {100 * $utilization_max}]
 repair_timing -setup -setup_margin 5.0 -repair_tns 100 -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -max_utilization [expr {100 * $utilization_max}]
 

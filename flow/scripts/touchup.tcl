@@ -57,7 +57,7 @@ repair_timing -setup -setup_margin 5.0 -skip_buffering -skip_buffer_removal -ski
 # the same function, which keeps the net as extracted. The limit is taken
 # 15 ps tighter for the search, since a driver sized here loads its own
 # input a little more.
-set_max_transition 305.0 [current_design]
+set slew_search 305.0
 set stronger_pairs {x1_ x2_ x2_ x3_ x3_ x4_ x1p5_ x2_ x4_ x6_ x4f_ x6f_ x6f_ x8f_}
 # The top's output ports are driven by BUFx4, which has no x6 of the same
 # kind, and one of them drove its wire to the pin over the limit in P15.
@@ -65,43 +65,60 @@ set stronger_pairs {x1_ x2_ x2_ x3_ x3_ x4_ x1p5_ x2_ x4_ x6_ x4f_ x6f_ x6f_ x8f
 if {$level eq "bfe_top"} {
     lappend stronger_pairs BUFx4_ BUFx6f_
 }
-for {set round 0} {$round < 3} {incr round} {
+
+# Pins over a slew limit, from the report at that limit
+proc slew_violators {limit} {
+    set_max_transition $limit [current_design]
     sta::redirect_string_begin
     report_check_types -max_slew -violators
     set text [sta::redirect_string_end]
-    set drivers [dict create]
-    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+305\.00\s+\S+\s+-\S+ \(VIOLATED\)} $text] {
-        set object [get_pins -quiet $pin]
-        if {$object ne ""} {
-            set net [get_nets -of_objects $object]
-        } elseif {$level eq "bfe_top" && [set port [$block findBTerm $pin]] ne "NULL"} {
-            # The port's net keeps its own name (scan_chain_end_4 for
-            # scan_out[4], for example), so it is found from the port.
-            set net [get_nets -quiet [[$port getNet] getName]]
-        } else {
-            continue
-        }
-        if {$net eq ""} continue
-        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-        }
-    }
-    set resized 0
-    foreach name [dict keys $drivers] {
-        set master [get_property [get_cells $name] ref_name]
-        foreach {from to} $stronger_pairs {
-            set stronger [string map [list $from $to] $master]
-            if {$stronger ne $master && [llength [get_lib_cells -quiet */$stronger]]} {
-                replace_cell $name $stronger
-                incr resized
-                break
+    set_max_transition 320.0 [current_design]
+    set figure [string map {. \\.} [format %.2f $limit]]
+    return [lmap {line pin} [regexp -all -inline -line "^(\\S+)\\s+$figure\\s+\\S+\\s+-\\S+ \\(VIOLATED\\)" $text] {set pin}]
+}
+
+# Up to three rounds of stronger drivers for the nets over the search
+# limit; returns the number of cells made stronger.
+proc strengthen_slew_drivers {label} {
+    global level block slew_search stronger_pairs
+    set total 0
+    for {set round 0} {$round < 3} {incr round} {
+        set drivers [dict create]
+        foreach pin [slew_violators $slew_search] {
+            set object [get_pins -quiet $pin]
+            if {$object ne ""} {
+                set net [get_nets -of_objects $object]
+            } elseif {$level eq "bfe_top" && [set port [$block findBTerm $pin]] ne "NULL"} {
+                # The port's net keeps its own name (scan_chain_end_4 for
+                # scan_out[4], for example), so it is found from the port.
+                set net [get_nets -quiet [[$port getNet] getName]]
+            } else {
+                continue
+            }
+            if {$net eq ""} continue
+            foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+                dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
             }
         }
+        set resized 0
+        foreach name [dict keys $drivers] {
+            set master [get_property [get_cells $name] ref_name]
+            foreach {from to} $stronger_pairs {
+                set stronger [string map [list $from $to] $master]
+                if {$stronger ne $master && [llength [get_lib_cells -quiet */$stronger]]} {
+                    replace_cell $name $stronger
+                    incr resized
+                    break
+                }
+            }
+        }
+        puts "slew $label round $round: [dict size $drivers] drivers over $slew_search ps, $resized made stronger"
+        incr total $resized
+        if {$resized == 0} break
     }
-    puts "slew round $round: [dict size $drivers] drivers over 305 ps, $resized made stronger"
-    if {$resized == 0} break
+    return $total
 }
-set_max_transition 320.0 [current_design]
+strengthen_slew_drivers "before routing"
 
 # BUFx2 for hold, for the reason given in eco.tcl
 set slvt [get_lib_cells */*_ASAP7_75t_SL]
@@ -116,56 +133,94 @@ mend_port_hold [lmap clock [all_clocks] {get_name $clock}] $corners 5.0 BUFx2_AS
 # ----------------------------------------------------------------------------
 # Legalize and route the touched nets
 # ----------------------------------------------------------------------------
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# The instances whose master differs from the one in MASTERS are legalized
+# and their nets routed again; the rest stay where they are, locked. The
+# routed database is written and extracted.
+proc route_changes {masters} {
+    global block build level platform corners max_displacement
+    set changed {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
-}
-detailed_placement -max_displacement $max_displacement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
+    detailed_placement -max_displacement $max_displacement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
 
-set touched [dict create]
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched [$net getName] $net
+    set touched [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            dict set touched [$net getName] $net
+        }
     }
-}
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
-}
-puts "touch-up cells: [llength $changed], nets routed again: [dict size $touched]"
-# The few rerouted nets may leave a global-route cell over capacity, which
-# the detailed router then clears.
-global_route -end_incremental -allow_congestion
+    puts "touch-up cells: [llength $changed], nets routed again: [dict size $touched]"
+    # The few rerouted nets may leave a global-route cell over capacity, which
+    # the detailed router then clears.
+    global_route -end_incremental -allow_congestion
 
-detailed_route -output_drc $build/7_touchup.drc.rpt -verbose 1
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-global_connect
-check_placement
-if {![design_is_routed]} {
-    error "$level has unrouted nets after the touch-up"
+    detailed_route -output_drc $build/7_touchup.drc.rpt -verbose 1
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+    global_connect
+    check_placement
+    if {![design_is_routed]} {
+        error "$level has unrouted nets after the touch-up"
+    }
+    write_stage 7_touchup
+
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/7_touchup.spef
+    foreach corner $corners {
+        read_spef -corner $corner $build/7_touchup.spef
+    }
 }
-write_stage 7_touchup
+
+proc instance_masters {} {
+    global block
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
 
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/7_touchup.spef
-foreach corner $corners {
-    read_spef -corner $corner $build/7_touchup.spef
+route_changes $masters
+
+# A net routed again beside one that was not adds coupling to it. In G the
+# driver of ld_data_q[36] was made stronger and its wire, routed again
+# along the 100 um wire of ld_data_q[31], took that wire from 300.6 to
+# 330.7 ps at its far pin. While the extraction shows a pin over the limit,
+# the drivers over the search limit are made stronger and their nets routed
+# again, at most twice.
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set over [slew_violators 320.0]
+    puts "slew after routing, pass $pass: [llength $over] pins over 320 ps"
+    if {[llength $over] == 0} break
+    set masters [instance_masters]
+    remove_fillers
+    global_route -start_incremental
+    if {[strengthen_slew_drivers "after routing, pass $pass"] == 0} {
+        # Nothing could be made stronger: the database written and
+        # extracted last stands, and sign-off reads the pins left over.
+        break
+    }
+    route_changes $masters
 }
 puts [format "after: setup %.1f ps, hold %.1f ps" [worst_of max] [worst_of min]]
 foreach corner $corners {
