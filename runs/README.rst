@@ -89,7 +89,9 @@ T      top     final, partial run    19,369  52.7%  +42.1        0             +
 D      tile    final, timing run     --      --     -6.0         -0.012        -4.3       0     0    --         enable_lead_s13.rst
 E      tile    final (D again)       --      --     -6.0         -0.012        +9.6       0     0    --         enable_lead_s13.rst
 F      tile    final, timing run     --      --     +5.9         0             +9.9       0     0    --         enable_lead_s13.rst
-G      tile    touch-up              --      --     +13.0        0             +7.8       0     0    --         enable_lead_s13.rst
+G      tile    final, signoff run    72,645  53.5%  +13.0        0             +9.3       0     0    8,186      slew_s14.rst
+G2     tile    touch-up (trial)      --      --     +13.0        0             +7.8       0     n/r  --         slew_s14.rst
+H      tile    final, signoff run    72,687  53.5%  +13.3        0             +9.5       0     0    8,189      slew_s14.rst
 =====  ======  ====================  ======  =====  ===========  ============  =========  ====  ===  =========  ===============================
 
 The RTL changed between runs (the tile between T3 and T7, the top before
