@@ -1,19 +1,19 @@
 name,figure,value
 bfe_tile,bench_report_cycles,8094
 bfe_tile,bench_tone_cycles,839
-bfe_tile,cell_area_um2,8317.18
+bfe_tile,cell_area_um2,8189
 bfe_tile,core_area_um2,15395.3
 bfe_tile,die_area_um2,15942.4
 bfe_tile,excepted_endpoints,8
 bfe_tile,exceptions,6
-bfe_tile,hold_slack_ns,0.003549
+bfe_tile,hold_slack_ns,0.009513
 bfe_tile,period_ns,1
-bfe_tile,power_mw,10.3839
-bfe_tile,setup_slack_ns,0.003571
+bfe_tile,power_mw,10.4019
+bfe_tile,setup_slack_ns,0.013262
 bfe_tile,synth_cells,71298
-bfe_tile,timed_endpoints,14140
+bfe_tile,timed_endpoints,14164
 bfe_tile,tone_cycles,839
-bfe_tile,wire_length_um,381189
+bfe_tile,wire_length_um,379650
 bfe_top,bench_report_cycles,8094
 bfe_top,bench_tone_cycles,839
 bfe_top,cell_area_um2,3851.8
