@@ -92,6 +92,8 @@ F      tile    final, timing run     --      --     +5.9         0             +
 G      tile    final, signoff run    72,645  53.5%  +13.0        0             +9.3       0     0    8,186      slew_s14.rst
 G2     tile    touch-up (trial)      --      --     +13.0        0             +7.8       0     n/r  --         slew_s14.rst
 H      tile    final, signoff run    72,687  53.5%  +13.3        0             +9.5       0     0    8,189      slew_s14.rst
+J      tile    final, signoff run    72,687  53.5%  +13.3        0             +9.5       0     0    8,189      candidate_J_s15.rst
+J      top     final, signoff run    19,388  52.7%  +84.7        0             +5.2       0     0    3,449      candidate_J_s15.rst
 =====  ======  ====================  ======  =====  ===========  ============  =========  ====  ===  =========  ===============================
 
 The RTL changed between runs (the tile between T3 and T7, the top before
@@ -108,6 +110,16 @@ release 1.0.1's tile views.
 
 2 Current state
 ===============
+
+Candidate J (``candidate_J_s15.rst``) is the first build of release
+1.1's flow with both levels from an empty ``build/``, at commit
+``6593c30`` on a new machine. Its tile gave SIGNOFF PASS (29 checks, not
+with the release bars) and repeated H in every file that could be
+compared, views included; its top passed 27 checks and failed clocks on
+one port register (``u_h_in.h_ready``, 52.9 ps from the mean at SS against
+50 ps), with rebuilt and record open, since ``views/`` and
+``runs/signoff.csv`` still held 1.0.1's top. J's top views were then
+committed. The Hold column of J gives sign-off's worst corner (FF).
 
 Release 1.1, the hold-buffer recovery, is in work on ``main`` and not
 signed off. Its tile candidates A and C miss setup at SS, and its top

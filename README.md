@@ -9,7 +9,7 @@ values over APB. A 289-bit soft-bit bus passes through in two register stages.
 The block is built in ASAP7 at 1.0 GHz, with OpenROAD-flow-scripts for
 synthesis and the project's own Tcl stages after it.
 
-![Routed top level of release run C3 with its units, SRAMs and clock trunk](runs/bfe_top_units.png)
+![Routed top level of candidate J of release 1.1 with its units, SRAMs and clock trunk](runs/bfe_top_units.png)
 
 The design is **signed off at both levels** in release 1.0.1 (tag
 `v1.0.1`, commit `c6c8ff5`): one clean `make signoff
@@ -27,9 +27,11 @@ stays open is listed under "Closed and open".
 
 The branch `main` has since moved on to release 1.1, the recovery of hold
 buffers, which is **not yet signed off** (section "Release 1.1 in work").
-Its flow builds both levels from the frozen RTL, but its views, figures
-and sign-off are not yet those of a release, so the targets table below
-still gives release 1.0.1.
+Its candidate J, one `make signoff` from an empty `build/` at commit
+`6593c30`, gave SIGNOFF PASS for the tile and failed the top's clocks
+check on one port register (52.9 ps from the mean at SS against 50 ps);
+no release run of 1.1 has been made, so the targets table below still
+gives release 1.0.1. The views in `views/` are J's at both levels.
 
 ## Targets and results
 
@@ -68,6 +70,63 @@ recorded in `runs/README.rst`.
 | CI | within 20 minutes | 1,226 s at the previous landing, in a fresh clone with an empty HOME | `.ci/run`, run by the landing |
 
 ## Release 1.1 in work
+
+### Candidate J (session 15)
+
+Candidate J is one `make signoff FLOW_THREADS=8` at commit `6593c30`, in a
+fresh clone with an empty `build/` and the lock beside it, on a machine
+new to the project, from 19:28 UTC on 2026-12-27; its sign-off runs
+ended at 21:02 (tile) and 23:58 (top) (`runs/candidate_J_s15.rst`). It is no release run: its sign-off ran
+without `--release`, and `views/` and `runs/signoff.csv` then held
+release 1.0.1's top. The tile's files equal G's and H's of session 14
+from synthesis to the detailed route, and its four view files equal the
+committed ones of H byte for byte (`runs/repeatability_s15/`), so the
+tile repeats across two machines from an empty folder.
+
+| Figure | C3 tile | J tile | C3 top | J top |
+|---|---|---|---|---|
+| Sign-off | PASS | **PASS** (29 checks) | PASS | **FAIL**: clocks, one port register (a) |
+| Placed cells | 74,522 | 72,687 | 25,410 | 19,388 |
+| Cell area | 8,317.2 um2 | 8,189.0 um2 | 3,851.8 um2 | 3,449.3 um2 |
+| Power (TT, workload) | 10.38 mW | 10.40 mW | 165.1 mW with the tiles | 164.0 mW with the tiles |
+| Hold cells (`scripts/hold_account.tcl`) | 2,193 | 432 | 7,817 | 1,804 (b) |
+| Setup at SS | +3.6 ps | +13.3 ps | +60.1 ps | +84.7 ps |
+| Hold at SS / TT / FF | +10.2 / +7.8 / +3.5 ps | +25.2 / +15.3 / +9.5 ps | +8.8 / +7.5 / +6.7 ps | +7.1 / +9.4 / +5.2 ps |
+| Port-register skew at SS / TT / FF | -- | 42.5 / 28.9 / 21.1 ps | 44.8 / 32.0 / 24.0 ps | **52.9** / 30.8 / 17.7 ps |
+| Clock-pin slew at TT | 48.7 ps | 49.1 ps | 47.1 ps | 52.9 ps |
+| Worst slew at SS | 312.1 ps | 303.2 ps | 314.8 ps | 317.4 ps |
+| Static drop | 0.186% | 0.226% | 1.456% | 1.458% |
+| Source | `runs/signoff/*_C3.txt` | `runs/signoff/bfe_tile_J_s15.txt` | `runs/signoff/*_C3.txt` | `runs/signoff/bfe_top_J_s15.txt` |
+
+(a) `port_skew/func/SS/clk`: `u_h_in.h_ready` at 52.9 ps from the mean
+clock arrival, 1 of 780 port registers. It has a clock tap of its own
+behind 16 delay cells; at global route no port register stood more than
+22.4 ps from the mean, and on the detailed route's extraction this one
+stood +52.7 ps from it. No stage after global route reads the port
+window on extracted parasitics. It is listed in `signoff/pending`.
+(b) 579 of them on `pt_in`, 2.0 a bit against 9.4 in C3; 554 on SRAM
+inputs; the classes are in `runs/candidate_J_s15.rst` 4. Over the chip,
+6,988 hold cells against 34,133 in release 1.0.1; the targets of 1.1 (at
+most 1,096 a tile and 3,908 at the top) are met.
+
+J's top also failed levels, on the pending row `bfe_top:levels`, which it
+had outgrown (since taken out), and rebuilt and record were open on their
+rows. Scan flush through both levels, the four-state reset check, layout
+and register-file reports passed on J's databases in the same run
+(`runs/candidate_J_s15.rst` 5). Against C3, J gives away margin on the
+top's hold at SS and FF (1.7 and 1.5 ps, within the record check's band
+of 20 ps), its clock-pin slew (+5.8 ps, within the 60 ps limit) and its
+worst slew (+2.6 ps); the cause of each was not traced.
+
+### Tile slew (session 14)
+
+G's sign-off failed electrical on two pins over 320 ps at SS
+(`runs/slew_s14.rst`): one on a wire beside a net that the touch-up had
+routed again, one behind an OAI21x1 that has no stronger twin. Since
+commit `5c1b288` the ECO's `repair_design` keeps a 5% slew margin, and
+the touch-up reads slew again after its routing and makes the drivers of
+pins over the limit stronger, at most twice. H and J, built with both,
+read 303.2 ps at worst.
 
 ### Tile setup (session 13)
 
@@ -308,33 +367,44 @@ Closed:
   flushing on the reordered trees (`runs/hold_recovery_s12.rst`,
   `runs/scan_reorder_s12.rst`).
 
+- The tile of release 1.1's flow signed off from an empty build on a new
+  machine (candidate J, SIGNOFF PASS, 29 checks), equal to H and G from
+  synthesis to the detailed route and to H's views byte for byte
+  (`runs/repeatability_s15/`): 432 hold cells against 2,193 in C3,
+  8,189.0 um2 against 8,317.2, setup +13.3 ps and hold +9.5 ps at FF.
+- The tile's slew misses of G (`runs/slew_s14.rst`): ECO slew margin and
+  a second slew pass in the touch-up; worst slew 303.2 ps in H and J.
+
 Open:
-- Release 1.1 is not made. The tile's setup is met in candidate F
-  (`0b7dd7e`: sign-off's timing checks give +5.9 ps of setup at SS and
-  +9.9 ps of hold at FF, `runs/signoff/bfe_tile_F_timing_s13.txt`), with
-  its enables' launch registers clocked early and its gated branch delayed
-  (`runs/enable_lead_s13.rst`). `main` adds a 20 ps setup margin at the
-  tree and global route; its build G read +3.0 ps routed (F -18.9 ps)
-  and +13.0 ps after its touch-up (the flow's figure), and the session
-  ended before its final files and sign-off. No whole
-  sign-off run was made on a tile of this session, and no top was built
-  on one, so the levels, rebuilt and record checks, the top and the
-  release build remain.
-- F's port-register skew is 43.8 ps at SS against 50 ps, on `ld_valid_q`,
-  whose lead of about 28 ps the port window allows (A: 11.6 ps); the
+- Release 1.1 is not made. In candidate J (`6593c30`,
+  `runs/candidate_J_s15.rst`) the tile gave SIGNOFF PASS and the top
+  failed one item of its clocks check: `u_h_in.h_ready` is clocked
+  52.9 ps after the mean at SS (limit 50 ps, row in `signoff/pending`).
+  Its tap sits behind 16 delay cells and drifted late by at least 30 ps
+  against the mean between global route and detailed route; no stage
+  after global route reads the port window on extracted parasitics. A
+  fix at the top's touch-up and a whole release run remain.
+- The top's record row stays in `signoff/pending` until a top that
+  passes its clocks check records its figures (J: 3,449.3 um2 and
+  +84.7 ps against 3,851.8 um2 and +60.1 ps recorded).
+- Against C3, J's top reads hold at SS and FF 1.7 and 1.5 ps lower,
+  clock-pin slew 5.8 ps higher (52.9 ps at TT against 60) and the worst
+  slew 2.6 ps higher (317.4 ps at SS against 320); the causes were not
+  traced.
+- Two hold cells a bit remain on the tile's `ld_data` inputs (259 of the
+  tile's 432); the early input registers that could halve them were not
+  tried.
+- The tile's port-register skew is 42.5 ps at SS against 50 ps in J, on
+  `ld_valid_q`, whose lead the enable-lead step sets (A: 11.6 ps); the
   enable lead keeps a port register within 45 ps of the mean at the tree
   stage.
-- The views committed in `views/` are still those of release 1.0.1, so the
-  rebuilt check fails on a build of `main` at both levels, and the top's
-  record check follows its lower cell area. Both stand in
-  `signoff/pending` until the release build commits its views.
 - Candidate T is the top of the new flow on release 1.0.1's tile views, so
   its levels check was not run, and it is no release build.
 - The global-route stage of session 12 gave a tile database that differed
   in 511 bytes in one run of four (`runs/tile_repeatability_s12.rst`); its
   cause was not found. It did not recur in builds D and E, which were
   equal in every file.
-- Thin margins, all met: port-register skew 44.8 ps against 50 ps at SS,
+- Thin margins of release 1.0.1 (C3), all met: port-register skew 44.8 ps against 50 ps at SS,
   the worst slew 314.8 ps against 320 ps at SS, tile setup +3.6 ps and tile
   hold +3.5 ps at FF (an input path; the flat run's worst hold at FF is
   +6.7 ps).
@@ -352,14 +422,13 @@ Open:
 - The design has 2.3 times the placed cells of the specification's
   estimate of 396,000.
 - `signoff/pending` lists what a build of `main` is known or expected to
-  fail: the tile's slack row (met in F, not yet shown for `main`'s flow),
-  the rebuilt checks of both levels, and the top's levels and record
-  checks.
+  fail: the top's port-register skew at SS and its record check.
 - The flow read port-input hold at FF up to 14.8 ps better than sign-off
   (D), because with three corners loaded the SDC's reference register
   differs from the one sign-off takes at each corner alone. The touch-up
   now holds port inputs to sign-off's reference (`flow/scripts/port_hold.tcl`);
-  it has run on tiles D (trial) and F, not yet at the top.
+  it has run on tiles D (trial), F, G, H and J, and on J's top (no cell
+  needed on its 511 port register inputs).
 
 ## Tools
 
