@@ -119,7 +119,31 @@ touch-up did not change it. No stage after global route reads the port
 window on extracted parasitics, so none mended it. One delay cell less on
 this tap (about 26 ps at SS) would bring it to about +27 ps; the register's
 own input has room for it (setup into its D +481.2 ps at SS in the same
-session). It was not tried in this session.
+session). Neither was tried on a routed build in this session.
+
+A second probe (``runs/probes_s15/tap_vt_swap.tcl``, one corner a session
+on ``8_final`` with its SPEF, nothing written) swapped the chain's
+BUFx4 delay cells from LVT to SLVT, which keeps each cell's footprint and
+pins, so that no wire moves. Change of ``h_ready``'s clock arrival
+(``arrival_max_rise``, ps):
+
+=================  ======  ======  ======
+Cells made SLVT    SS      TT      FF
+=================  ======  ======  ======
+4                  -17.4   -10.1   -4.8
+8                  -33.0   -18.8   -8.6
+16                 -64.8   -36.7   -16.4
+=================  ======  ======  ======
+
+``mean_clock_arrival clk`` stayed at 735.2 / 555.0 / 450.3 ps. In these
+sessions ``arrival_max_rise`` at ``h_ready`` read 836.0 ps at SS where
+sign-off's item gives 0.788 ns, so sign-off measures the arrival in
+another way (not read in this session); the differences above are what
+the probe gives, not sign-off's figures. A port-window step in the top's
+touch-up, on the extracted parasitics, that makes such cells SLVT until
+each port register is within a margin of the mean at every corner, is
+the fix to try first; the clock check's limit is 50 ps, and 4 cells
+would take about 17 ps at SS on this probe's reading.
 
 Sign-off of the top
 -------------------
@@ -168,8 +192,10 @@ databases:
 - ``make report-regfile``: 30.0% of the tile's cell area; read setup
   +48.6 ps and write setup +14.4 ps at SS in the tile alone.
 - ``make flat-timing``: SS func passed (setup +15.1 ps, hold +7.1 ps over
-  all paths), FF func passed (hold +5.2 ps), SS shift passed; FF shift
-  is given in section 6.
+  all paths), FF func passed (hold +5.2 ps), SS shift and FF shift
+  passed (FF shift: setup +552.8 ps, hold +5.2 ps). The reports ended at
+  00:06:51 UTC on 2026-12-28, and ``make signoff`` then stopped with
+  status 2 for the top's sign-off alone (4 h 39 min from its start).
 
 ``make pictures`` drew both unit pictures again from J's final DEF files
 (``runs/bfe_tile_units.png``, ``runs/bfe_top_units.png``).

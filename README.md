@@ -112,7 +112,9 @@ most 1,096 a tile and 3,908 at the top) are met.
 J's top also failed levels, on the pending row `bfe_top:levels`, which it
 had outgrown (since taken out), and rebuilt and record were open on their
 rows. Scan flush through both levels, the four-state reset check, layout
-and register-file reports passed on J's databases in the same run
+and register-file reports, and flat timing at SS and FF in both modes
+(setup +15.1 ps at SS, hold +5.2 ps at FF) passed on J's databases in the
+same run, which took 4 h 39 min
 (`runs/candidate_J_s15.rst` 5). Against C3, J gives away margin on the
 top's hold at SS and FF (1.7 and 1.5 ps, within the record check's band
 of 20 ps), its clock-pin slew (+5.8 ps, within the 60 ps limit) and its
