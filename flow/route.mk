@@ -103,9 +103,10 @@ top-touchup: top-eco
 top-final: top-touchup
 	@STAGE_SETTINGS="$(VERSIONS)" \
 	$(STAGE) $(TOP)/8_final.stamp $(TOP)/8_final.spef \
-	    $(TOP)/7_touchup.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) flow/bfe_top/settings.tcl flow/scripts/final.tcl \
-	    flow/scripts/top_fill.tcl -- \
-	    sh -c 'env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/8_final.log flow/scripts/final.tcl && \
+	    $(TOP)/7_touchup.odb $(TOP)/7_touchup.spef $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) flow/bfe_top/settings.tcl flow/scripts/final.tcl \
+	    flow/scripts/top_fill.tcl flow/scripts/top_window.tcl flow/scripts/port_window.tcl flow/scripts/port_regions.tcl flow/scripts/top_clock.tcl -- \
+	    sh -c 'env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/7_window.log flow/scripts/top_window.tcl && \
+	        env FLOW_LEVEL=bfe_top FLOW_FINAL_FROM=7_window $(OPENROAD) -log $(TOP)/8_final.log flow/scripts/final.tcl && \
 	        env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/8_fill.log flow/scripts/top_fill.tcl'
 
 top-gds: top-final tile-gds

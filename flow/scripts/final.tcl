@@ -2,13 +2,17 @@
 # final.tcl : final database, DEF, netlist, SPEF and routed timing
 # ============================================================================
 #
-# Reads 7_touchup.odb and writes 8_final.odb, .def, .v (logic cells only) and
+# Reads 7_touchup.odb (the top: 7_window.odb, FLOW_FINAL_FROM) and writes 8_final.odb, .def, .v (logic cells only) and
 # .spef (OpenRCX with the platform's rules), then reports timing at SS and FF
 # on the extracted parasitics.
 
 source flow/scripts/setup.tcl
 source flow/scripts/corners.tcl
-read_db $build/7_touchup.odb
+set from 7_touchup
+if {[info exists ::env(FLOW_FINAL_FROM)]} {
+    set from $::env(FLOW_FINAL_FROM)
+}
+read_db $build/$from.odb
 global_connect
 
 # A net named like an instance makes its SPEF nodes read as that
