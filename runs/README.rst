@@ -94,6 +94,7 @@ G2     tile    touch-up (trial)      --      --     +13.0        0             +
 H      tile    final, signoff run    72,687  53.5%  +13.3        0             +9.5       0     0    8,189      slew_s14.rst
 J      tile    final, signoff run    72,687  53.5%  +13.3        0             +9.5       0     0    8,189      candidate_J_s15.rst
 J      top     final, signoff run    19,388  52.7%  +84.7        0             +5.2       0     0    3,449      candidate_J_s15.rst
+J2     top     window, three checks  19,388  52.7%  +84.7        0             +5.2       0     n/r  3,449      candidate_J_s15.rst
 =====  ======  ====================  ======  =====  ===========  ============  =========  ====  ===  =========  ===============================
 
 The RTL changed between runs (the tile between T3 and T7, the top before
@@ -118,8 +119,11 @@ with the release bars) and repeated H in every file that could be
 compared, views included; its top passed 27 checks and failed clocks on
 one port register (``u_h_in.h_ready``, 52.9 ps from the mean at SS against
 50 ps), with rebuilt and record open, since ``views/`` and
-``runs/signoff.csv`` still held 1.0.1's top. J's top views were then
-committed. The Hold column of J gives sign-off's worst corner (FF).
+``runs/signoff.csv`` still held 1.0.1's top. J2 is J's build taken
+through the port-window session of commit ``6495bd4`` (4 delay cells made
+SLVT), whose clocks, slack and electrical checks passed (port-register
+skew 38.9 ps at SS); J2's top views are committed. The Hold column of J
+and J2 gives sign-off's worst corner (FF).
 
 Release 1.1, the hold-buffer recovery, is in work on ``main`` and not
 signed off. Its tile candidates A and C miss setup at SS, and its top

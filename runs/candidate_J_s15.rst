@@ -230,3 +230,68 @@ bits) against 9.4 in C3.
 
 Over the chip that is 12 x 432 + 1,804 = 6,988 hold cells against
 34,133 in release 1.0.1.
+
+6 J2: the port window
+=====================
+
+Commit ``6495bd4`` adds a session before the top's final stage
+(``flow/scripts/top_window.tcl`` with ``flow/scripts/port_window.tcl``):
+on ``7_touchup.odb`` with its extraction at SS, TT and FF, each port
+register later than 40 ps after the mean clock arrival at a corner (taken
+as sign-off takes it, midway between early and late, from
+``::clock_arrival`` of the SDC's helper) gets the LVT delay cells of its own
+clock chain made SLVT, one at a time, until it is within 40 ps at every
+corner and not earlier than -40 ps at any. The 10 ps to sign-off's 50 ps
+cover the two extractions' difference. The SLVT twin has the same
+footprint and pins, so the session writes ``7_window.odb`` with no cell
+moved and no wire changed, and the final stage reads it.
+
+J2 is J's build folder brought to that commit with ``make top-views
+top-gds FLOW_THREADS=8`` in J's clone: every stage up to the top's
+touch-up was up to date; the tile's final stage ran again, since
+``final.tcl`` changed, and its four view files came out equal to the
+committed ones again. The window session's lines::
+
+    port window: mean arrival of clk SS=735.2, TT=555.0, FF=450.3 ps
+    port window: u_h_in.h_ready$_SDFF_PN0_ from +52.9 to +38.9 ps (early +11.7 ps)
+    port window: 1 port registers over 40.0 ps, 4 delay cells made SLVT
+    window at SS: setup 88.8 ps, hold 7.1 ps
+    window at TT: setup 195.1 ps, hold 9.4 ps
+    window at FF: setup 255.2 ps, hold 5.2 ps
+
+The top's LEF is unchanged, and its Liberty views differ from J's in 4
+lines at SS (the arcs of ``h_ready``, about 14 ps earlier).
+
+``signoff run signoff/bfe_top.toml --only clocks,slack,electrical -j 8``
+on J2 (``runs/signoff/bfe_top_J2_clocks_s15.txt``): slack and electrical
+passed, and clocks passed every item but the pending row of J's miss,
+under which nothing failed any more (the row was then taken out):
+
+==================================  ===================  ===================  ===================
+Figure                              J2                   J                    C3
+==================================  ===================  ===================  ===================
+Port-register skew, SS / TT / FF    38.9 / 22.8 /        52.9 / 30.8 /        44.8 / 32.0 /
+                                    17.7 ps              17.7 ps              24.0 ps
+Setup at SS                         +84.7 ps             +84.7 ps             +60.1 ps
+Hold at SS / TT / FF                +7.1 / +9.4 /        +7.1 / +9.4 /        +8.8 / +7.5 /
+                                    +5.2 ps              +5.2 ps              +6.7 ps
+Clock-pin slew at TT                52.9 ps              52.9 ps              47.1 ps
+Worst slew at SS                    317.4 ps             317.4 ps             314.8 ps
+==================================  ===================  ===================  ===================
+
+J2's top views were committed in ``views/``. The other checks were not
+run on J2: its GDS, with 4 cells of another Vt, had no DRC or LVS run,
+nor equiv, rtl, power, rebuilt or record. A whole run, with the release
+bars, is the release run of 1.1.
+
+7 Open
+======
+
+- Release 1.1: one ``make signoff SIGNOFF_FLAGS=--release`` from an
+  empty ``build/`` at the commit with J2's views, then ``signoff
+  --record`` for the top (cell area and setup moved; row
+  ``bfe_top:record``), the tag and the README's release figures.
+- The top's hold at SS and FF, clock-pin slew and worst slew read worse
+  than C3's (section 3); their causes were not traced.
+- The tile's ``ld_data`` inputs keep two hold cells a bit (259 of 432);
+  early input registers were not tried.

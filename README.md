@@ -29,9 +29,12 @@ The branch `main` has since moved on to release 1.1, the recovery of hold
 buffers, which is **not yet signed off** (section "Release 1.1 in work").
 Its candidate J, one `make signoff` from an empty `build/` at commit
 `6593c30`, gave SIGNOFF PASS for the tile and failed the top's clocks
-check on one port register (52.9 ps from the mean at SS against 50 ps);
-no release run of 1.1 has been made, so the targets table below still
-gives release 1.0.1. The views in `views/` are J's at both levels.
+check on one port register (52.9 ps from the mean at SS against 50 ps).
+A port-window step before the top's final stage (commit `6495bd4`) made 4
+delay cells on that register's clock chain SLVT, and sign-off's clocks,
+slack and electrical checks then passed on the top (J2, 38.9 ps). No
+release run of 1.1 has been made, so the targets table below still gives
+release 1.0.1. The views in `views/` are J's tile and J2's top.
 
 ## Targets and results
 
@@ -103,7 +106,8 @@ clock arrival, 1 of 780 port registers. It has a clock tap of its own
 behind 16 delay cells; at global route no port register stood more than
 22.4 ps from the mean, and on the detailed route's extraction this one
 stood +52.7 ps from it. No stage after global route reads the port
-window on extracted parasitics. It is listed in `signoff/pending`.
+window on extracted parasitics. The port-window session of commit
+`6495bd4` mends it (J2 below).
 (b) 579 of them on `pt_in`, 2.0 a bit against 9.4 in C3; 554 on SRAM
 inputs; the classes are in `runs/candidate_J_s15.rst` 4. Over the chip,
 6,988 hold cells against 34,133 in release 1.0.1; the targets of 1.1 (at
@@ -119,6 +123,17 @@ same run, which took 4 h 39 min
 top's hold at SS and FF (1.7 and 1.5 ps, within the record check's band
 of 20 ps), its clock-pin slew (+5.8 ps, within the 60 ps limit) and its
 worst slew (+2.6 ps); the cause of each was not traced.
+
+J2 is J's build folder taken through that session and the top's final
+files, GDS and views (`make top-views top-gds`; every stage before was up
+to date, and the tile's views came out equal again). The session made 4
+LVT delay cells on `h_ready`'s own clock chain SLVT, same footprint, no
+wire changed, and `signoff run signoff/bfe_top.toml --only
+clocks,slack,electrical` then passed but for the pending row of the miss,
+since taken out: port-register skew 38.9 / 22.8 / 17.7 ps at SS / TT / FF
+(C3 44.8 / 32.0 / 24.0), setup and hold as J
+(`runs/signoff/bfe_top_J2_clocks_s15.txt`). J2's other checks were not
+run.
 
 ### Tile slew (session 14)
 
@@ -380,15 +395,15 @@ Closed:
 Open:
 - Release 1.1 is not made. In candidate J (`6593c30`,
   `runs/candidate_J_s15.rst`) the tile gave SIGNOFF PASS and the top
-  failed one item of its clocks check: `u_h_in.h_ready` is clocked
-  52.9 ps after the mean at SS (limit 50 ps, row in `signoff/pending`).
-  Its tap sits behind 16 delay cells and drifted late by at least 30 ps
-  against the mean between global route and detailed route; no stage
-  after global route reads the port window on extracted parasitics. A
-  fix at the top's touch-up and a whole release run remain.
-- The top's record row stays in `signoff/pending` until a top that
-  passes its clocks check records its figures (J: 3,449.3 um2 and
-  +84.7 ps against 3,851.8 um2 and +60.1 ps recorded).
+  failed one item of its clocks check (`u_h_in.h_ready` 52.9 ps after the
+  mean at SS, limit 50 ps). The port-window session of `6495bd4` mends it
+  in J2 (38.9 ps), where only the clocks, slack and electrical checks
+  were run; its GDS (4 cells of another Vt) had no DRC or LVS run. A
+  whole release run from an empty `build/` at the commit with J2's views
+  remains.
+- The top's record row stays in `signoff/pending` until the release run
+  records its figures (J2: 3,449.3 um2 and +84.7 ps against 3,851.8 um2
+  and +60.1 ps recorded).
 - Against C3, J's top reads hold at SS and FF 1.7 and 1.5 ps lower,
   clock-pin slew 5.8 ps higher (52.9 ps at TT against 60) and the worst
   slew 2.6 ps higher (317.4 ps at SS against 320); the causes were not
@@ -424,7 +439,7 @@ Open:
 - The design has 2.3 times the placed cells of the specification's
   estimate of 396,000.
 - `signoff/pending` lists what a build of `main` is known or expected to
-  fail: the top's port-register skew at SS and its record check.
+  fail: the top's record check.
 - The flow read port-input hold at FF up to 14.8 ps better than sign-off
   (D), because with three corners loaded the SDC's reference register
   differs from the one sign-off takes at each corner alone. The touch-up
