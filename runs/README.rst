@@ -173,4 +173,9 @@ same input (``tile_repeatability_s12.rst``). Builds D and E of session 13
 were equal in every file from the tree stage to the views
 (``repeatability_s13/``); F and G were built once. Candidate T's levels, routing, DRC,
 LVS, IR and function checks were not run, and neither were candidate C's
-sign-off checks.
+sign-off checks. J's tile was built from an empty folder on a new machine and
+equals G and H through the detailed route and H in its views; its ECO and
+touch-up ran once there. J2's top had only its clocks, slack, electrical,
+lock, rebuilt, LVS, equiv, rtl, structure and placement checks run (see
+``candidate_J_s15.rst`` 6); its DRC, power, IR, routing and function
+checks were not run.

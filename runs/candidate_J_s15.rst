@@ -279,10 +279,12 @@ Clock-pin slew at TT                52.9 ps              52.9 ps              47
 Worst slew at SS                    317.4 ps             317.4 ps             314.8 ps
 ==================================  ===================  ===================  ===================
 
-J2's top views were committed in ``views/``. The other checks were not
-run on J2: its GDS, with 4 cells of another Vt, had no DRC or LVS run,
-nor equiv, rtl, power, rebuilt or record. A whole run, with the release
-bars, is the release run of 1.1.
+J2's top views were committed in ``views/``. A second run in J's clone at
+commit ``dc949d1`` (``--only lvs,equiv,rtl,rebuilt,structure,placement,lock``,
+``runs/signoff/bfe_top_J2_more_s15.txt``) passed all seven, rebuilt
+among them against the committed views. DRC, power, IR, routing and the
+function checks were not run on J2, nor record. A whole run, with the
+release bars, is the release run of 1.1.
 
 7 Open
 ======

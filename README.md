@@ -132,8 +132,10 @@ wire changed, and `signoff run signoff/bfe_top.toml --only
 clocks,slack,electrical` then passed but for the pending row of the miss,
 since taken out: port-register skew 38.9 / 22.8 / 17.7 ps at SS / TT / FF
 (C3 44.8 / 32.0 / 24.0), setup and hold as J
-(`runs/signoff/bfe_top_J2_clocks_s15.txt`). J2's other checks were not
-run.
+(`runs/signoff/bfe_top_J2_clocks_s15.txt`). LVS, equiv, rtl, rebuilt
+(against J2's committed views), structure, placement and lock passed in
+a second run (`runs/signoff/bfe_top_J2_more_s15.txt`); DRC, power, IR,
+routing, the function checks and record were not run on J2.
 
 ### Tile slew (session 14)
 
@@ -397,8 +399,9 @@ Open:
   `runs/candidate_J_s15.rst`) the tile gave SIGNOFF PASS and the top
   failed one item of its clocks check (`u_h_in.h_ready` 52.9 ps after the
   mean at SS, limit 50 ps). The port-window session of `6495bd4` mends it
-  in J2 (38.9 ps), where only the clocks, slack and electrical checks
-  were run; its GDS (4 cells of another Vt) had no DRC or LVS run. A
+  in J2 (38.9 ps), where clocks, slack, electrical, LVS, equiv, rtl,
+  rebuilt, structure, placement and lock passed; its DRC, power, IR,
+  routing and function checks were not run. A
   whole release run from an empty `build/` at the commit with J2's views
   remains.
 - The top's record row stays in `signoff/pending` until the release run
