@@ -68,9 +68,10 @@ bit, 176 cells in all::
 ``input_lead_count.tcl`` on both ``6_grt.odb`` (placement estimates):
 389 hold cells in base and 409 in lead2, 256 on ``ld_data`` in each.
 The stage's own report read setup +4.5 ps at SS and hold +10.1 ps at FF
-in base, as in J's ``6_grt.rpt``, and +15.3 ps and +10.2 ps in lead2. The new buffers were not moved, and with the tree stage's wire
-model (``input_lead_path.tcl``) the lead stood in ``6_grt.odb`` as it had
-in ``5_cts.odb``. Each new buffer hangs on a level-1 net
+in base, as in J's ``6_grt.rpt``, and +15.3 ps and +10.2 ps in lead2.
+The new buffers were not moved, and with the tree stage's wire model
+(``input_lead_path.tcl``) the lead stood in ``6_grt.odb`` as it had in
+``5_cts.odb``. Each new buffer hangs on a level-1 net
 (``clknet_1_0_0_clk_regs``, 12 loads, 53.8 ps of slew) through a long input
 wire and drives 14 to 30 registers with 84 ps of delay, so the lead
 rests on the tree stage's M5 estimate of clock wires. The global route's
