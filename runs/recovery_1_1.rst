@@ -16,8 +16,9 @@ constraints and port budgets with 432 hold cells a tile and 1,804 at the
 top, 6,988 over the chip. The figures of 1.1 in this record come from
 candidate J (one ``make signoff FLOW_THREADS=8`` from an empty
 ``build/`` at commit ``6593c30``, ``candidate_J_s15.rst``) and, for the
-top, J2 (J's build through the port-window session of ``6495bd4``). No
-release run of 1.1 has ended yet, so none of them is a release figure.
+top, J2 (J's build through the port-window session of ``6495bd4``),
+whose files the release run C4 of ``80aedd7`` repeats byte for byte at
+both levels. C4 has not ended, so none of them is yet a release figure.
 
 2 Causes and fixes
 ==================
@@ -97,8 +98,8 @@ The tile's ``ld_data`` class is now the largest in the chip (12 x 259 =
 3,108 cells). Its 128 registers lie on other leaves than the reference
 register, 36.6 ps later at FF, and need 49.1 ps of input delay, which one
 HB4xp67 (37.6 ps) does not reach, so each bit takes two. Clocking those
-registers earlier within the port window would take one off each bit;
-it was not tried on a build.
+registers one buffer early took one off each bit at the tree stage, but
+the global route's hold repair put it back (``probes_s16/input_lead.rst``).
 
 4 Trials
 ========
@@ -136,7 +137,8 @@ J2     6495bd4   J's top through the port window        --           +84.7 ps
 5 Before and after
 ==================
 
-Sign-off's figures of C3 against J (tile) and J2 (top). Power is at TT on
+Sign-off's figures of C3 against J (tile) and J2 (top, from its release
+sign-off of session 16). Power is at TT on
 the workload, the top's with the tiles. Cell area is without fill.
 
 ==================================  ==================  ==================  ==================  ==================
@@ -144,7 +146,7 @@ Figure                              C3 tile             J tile              C3 t
 ==================================  ==================  ==================  ==================  ==================
 Placed cells                        74,522              72,687              25,410              19,388
 Cell area                           8,317.2 um2         8,189.0 um2         3,851.8 um2         3,449.3 um2
-Power                               10.38 mW            10.40 mW            165.1 mW            164.0 mW (J)
+Power                               10.38 mW            10.40 mW            165.1 mW            164.0 mW    
 Hold cells                          2,193               432                 7,817               1,804
 Setup at SS                         +3.6 ps             +13.3 ps            +60.1 ps            +84.7 ps
 Hold at SS / TT / FF                +10.2 / +7.8 /      +25.2 / +15.3 /     +8.8 / +7.5 /       +7.1 / +9.4 /
@@ -153,8 +155,8 @@ Port-register skew, SS / TT / FF    --                  42.5 / 28.9 /       44.8
                                                         21.1 ps             24.0 ps             17.7 ps
 Clock-pin slew at TT                48.7 ps             49.1 ps             47.1 ps             52.9 ps
 Worst slew at SS                    312.1 ps            303.2 ps            314.8 ps            317.4 ps
-Static drop                         0.186%              0.226%              1.456%              1.458% (J)
-Wire                                --                  379,650 um          747,414 um          739,005 um (J)
+Static drop                         0.186%              0.226%              1.456%              1.458%    
+Wire                                --                  379,650 um          747,414 um          739,005 um    
 ==================================  ==================  ==================  ==================  ==================
 
 Over the chip, placed cells fell from 919,674 to 891,632 and cell area
@@ -172,8 +174,11 @@ its 5 ps margin. All lie within the record check's band and the limits.
 =========================
 
 - No release run of 1.1 has ended, so every figure of 1.1 above is a
-  candidate's. J2's DRC, power, IR drop, routing and function checks
-  were not run, and the J column stands for J2's power, drop and wire.
+  candidate's. The release run C4 (``clean_signoff_C4.rst``) repeats J's
+  tile and J2's top in every saved file, and J2's top passed sign-off
+  with the release bars in session 16
+  (``signoff/bfe_top_J2_release_s16.txt``).
 - The early clocking of the tile's ``ld_data`` registers (section 3) was
-  not tried.
+  tried at the tree stage and lost its gain at global route
+  (``probes_s16/input_lead.rst``); it is not in the flow.
 - The tile's power rise was not traced.
