@@ -95,6 +95,9 @@ H      tile    final, signoff run    72,687  53.5%  +13.3        0             +
 J      tile    final, signoff run    72,687  53.5%  +13.3        0             +9.5       0     0    8,189      candidate_J_s15.rst
 J      top     final, signoff run    19,388  52.7%  +84.7        0             +5.2       0     0    3,449      candidate_J_s15.rst
 J2     top     window, three checks  19,388  52.7%  +84.7        0             +5.2       0     n/r  3,449      candidate_J_s15.rst
+J2     top     release signoff run   19,388  52.7%  +84.7        0             +5.2       0     0    3,449      clean_signoff_C4.rst
+C4     tile    release make signoff  72,687  53.5%  +13.3        0             +9.5       0     0    8,189      clean_signoff_C4.rst
+C4     top     final (release run)   19,388  52.7%  --           --            --         --    n/r  3,449      clean_signoff_C4.rst
 =====  ======  ====================  ======  =====  ===========  ============  =========  ====  ===  =========  ===============================
 
 The RTL changed between runs (the tile between T3 and T7, the top before
@@ -111,6 +114,15 @@ release 1.0.1's tile views.
 
 2 Current state
 ===============
+
+Release run C4 of 1.1 (``clean_signoff_C4.rst``), one ``make signoff
+SIGNOFF_FLAGS=--release`` from an empty ``build/`` at commit ``80aedd7``,
+gave SIGNOFF PASS for the tile with the release bars and built a top
+equal to J2's in every saved file; its top sign-off had not ended when
+session 16 landed, so its top row gives no timing. J2's top passed
+sign-off with the release bars in session 16
+(``signoff/bfe_top_J2_release_s16.txt``). Its figures are J's, as the
+rows show.
 
 Candidate J (``candidate_J_s15.rst``) is the first build of release
 1.1's flow with both levels from an empty ``build/``, at commit

@@ -26,15 +26,19 @@ builds C2 and C3 of 1.0.1 gave byte-identical files at both levels
 stays open is listed under "Closed and open".
 
 The branch `main` has since moved on to release 1.1, the recovery of hold
-buffers, which is **not yet signed off** (section "Release 1.1 in work").
-Its candidate J, one `make signoff` from an empty `build/` at commit
-`6593c30`, gave SIGNOFF PASS for the tile and failed the top's clocks
-check on one port register (52.9 ps from the mean at SS against 50 ps).
-A port-window step before the top's final stage (commit `6495bd4`) made 4
-delay cells on that register's clock chain SLVT, and sign-off's clocks,
-slack and electrical checks then passed on the top (J2, 38.9 ps). No
-release run of 1.1 has been made, so the targets table below still gives
-release 1.0.1. The views in `views/` are J's tile and J2's top.
+buffers, which is **not yet released** (section "Release 1.1 in work").
+Its release run C4, one `make signoff FLOW_THREADS=8
+SIGNOFF_FLAGS=--release` from an empty `build/` at commit `80aedd7`,
+started in session 16 and could not end within it: the machine ran each
+flow stage 1.4 to 2.0 times as long as in session 15. The tile of C4 gave
+SIGNOFF PASS with the release bars (29 checks, lock, rebuilt and record
+comparing), and every saved tile file equals candidate J's. Its top's
+files, from synthesis to the views, equal J2's byte for byte, and `signoff
+run signoff/bfe_top.toml --release` on J2's build gave **SIGNOFF PASS**
+(31 checks) in the same session. C4's own top sign-off and flat timing
+were still running when the session landed, so 1.1 is not tagged. The
+views in `views/` are J's tile and J2's top, and the targets table below
+still gives release 1.0.1.
 
 ## Targets and results
 
@@ -70,9 +74,69 @@ recorded in `runs/README.rst`.
 | Mutants | 85% and 70% | top 96.7% and 85%, tile 93.3% and 95% (survivors in `doc/verification.rst` 5) | `signoff` mutants |
 | Four-state reset | no unknown control output | pass | `make xcheck` |
 | Scan shift | every chain flushes | 5 chains through all 12 tiles, pass on the final databases | `make scan-shift-top` |
-| CI | within 20 minutes | 1,226 s at the previous landing, in a fresh clone with an empty HOME | `.ci/run`, run by the landing |
+| CI | within 20 minutes | **1,705 s** at session 15's landing (over the aim), in a fresh clone with an empty HOME | `.ci/run`, run by the landing |
 
 ## Release 1.1 in work
+
+### Release run C4 and J2's release sign-off (session 16)
+
+The top's record was renewed from J2's build first (`signoff run
+signoff/bfe_top.toml --record --only placement,slack`, commit `80aedd7`,
+`runs/signoff/bfe_top_J2_record_s16.txt`): cell area 3,449.3 um2, setup
++84.7 ps and hold +5.2 ps. The other recorded figures of the top lay
+within the record check's 2% of C3's, and `signoff/pending` has been
+empty since.
+
+C4 is one `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--release` at that
+commit, in a fresh clone with an empty `build/` and the lock beside it,
+started at 01:44 UTC on 2026-12-28. Its tile ended at 04:13 with
+SIGNOFF PASS and the release bars (`runs/signoff/bfe_tile_C4.txt`), with
+the figures of J, and all 26 saved tile files equal J's
+(`runs/repeatability_s16/`). Its stages took 1.4 to 2.0 times as long as
+J's on the same machine in session 15 (4_place 219 s against 117 s, the
+detailed route 2,017 s against 1,387 s, and 21 min of CPU time against
+13 min for the same router step), so the run could not reach the end of
+the top's sign-off within six hours of the session. Its top's flow
+ended at 06:14 with the views, and `scripts/stage_checksums.sh` found all
+27 saved top files equal to J2's
+(`runs/repeatability_s16/bfe_top_checksums_J2_C4.txt`). Its top sign-off
+and the project's reports started at 06:10; scan flush through both levels
+(`make scan-shift-top`, 5 chains, 0 mismatches), the four-state reset
+check (`XCHECK PASS after 422 cycles`), the layout report (6 sessions
+at each level) and the register-file report (30.0% of the tile's cell
+area, read setup +48.6 ps and write setup +14.4 ps at SS) passed on C4's
+final databases. The top's sign-off had passed 15 checks and flat timing
+had just started when the session had to land, which stops both
+(`runs/signoff/bfe_top_C4_partial.txt`).
+
+J2's build was signed off with the release bars beside C4: `signoff run
+signoff/bfe_top.toml --release -j 6` in J's clone at commit `f369a1a`
+(the record and pending of `80aedd7`, records only since), from 03:27 to
+06:14 UTC, gave **SIGNOFF PASS**, 31 checks passed with lock, rebuilt,
+levels and record among them (`runs/signoff/bfe_top_J2_release_s16.txt`):
+setup +84.7 ps, hold +7.1 / +9.4 / +5.2 ps at SS / TT / FF,
+port-register skew 38.9 / 22.8 / 17.7 ps, clock-pin slew 52.9 ps, worst
+slew 317.4 ps, 3,449.3 um2, 164.0 mW with the tiles, static drop 1.458%
+and no DRC violation. Its levels check read J's tile run, made without
+the release bars, whose files C4's tile equals. Since C4's top equals
+J2's in every file, the build of commit `80aedd7` has passed sign-off
+with the release bars at both levels, but in two runs on two folders and
+not in the one `make signoff` that a release asks for.
+
+Two probes were run beside C4. `runs/probes_s16/slew_trace.rst` traces
+J2's clock-pin slew (a leaf of `u_bcast` that spans 54 um), worst slew
+(a flop output on 83 um of wire, under the limit and so left by the
+touch-up's second slew pass) and hold (the repair stops above its 5 ps
+margin), the figures that read worse than C3's. `runs/probes_s16/input_lead.rst`
+tried clocking the tile's 128 `ld_data` input registers one buffer early
+at the tree stage. With the new buffer at each leaf group's centre the
+tree stage needed 128 hold cells on `ld_data` against 256, but the global
+route's hold repair put every second cell back (409 hold cells against
+389). The two other placements broke the clock slew limit. The lead was
+not put into the flow.
+
+The hold-cell recovery as a whole, with C3 against J and J2 class by
+class, is in `runs/recovery_1_1.rst`.
 
 ### Candidate J (session 15)
 
@@ -393,27 +457,38 @@ Closed:
   8,189.0 um2 against 8,317.2, setup +13.3 ps and hold +9.5 ps at FF.
 - The tile's slew misses of G (`runs/slew_s14.rst`): ECO slew margin and
   a second slew pass in the touch-up; worst slew 303.2 ps in H and J.
+- The tile of release 1.1's flow with the release bars: SIGNOFF PASS in
+  the release run C4 (`80aedd7`), every saved file equal to J's, so the
+  tile has come out the same from empty folders in J and C4, and through
+  the detailed route in G and H (`runs/repeatability_s16/`).
+- The top's record renewed from J2 (`80aedd7`), and `signoff/pending`
+  emptied.
+- Account of the recovery as a whole, class by class against C3
+  (`runs/recovery_1_1.rst`).
 
 Open:
 - Release 1.1 is not made. In candidate J (`6593c30`,
   `runs/candidate_J_s15.rst`) the tile gave SIGNOFF PASS and the top
-  failed one item of its clocks check (`u_h_in.h_ready` 52.9 ps after the
-  mean at SS, limit 50 ps). The port-window session of `6495bd4` mends it
-  in J2 (38.9 ps), where clocks, slack, electrical, LVS, equiv, rtl,
-  rebuilt, structure, placement and lock passed; its DRC, power, IR,
-  routing and function checks were not run. A
-  whole release run from an empty `build/` at the commit with J2's views
-  remains.
-- The top's record row stays in `signoff/pending` until the release run
-  records its figures (J2: 3,449.3 um2 and +84.7 ps against 3,851.8 um2
-  and +60.1 ps recorded).
-- Against C3, J's top reads hold at SS and FF 1.7 and 1.5 ps lower,
+  failed one item of its clocks check, which the port-window session of
+  `6495bd4` mends (J2). The release run C4 at `80aedd7` gave SIGNOFF PASS
+  for the tile with the release bars, and did not reach the end of the
+  top's sign-off within session 16 on a machine 1.4 to 2.0 times slower
+  than in session 15. J2's top, whose files C4 repeats
+  byte for byte, passed sign-off with the release bars (31 checks). One whole release run at the commit to
+  be tagged remains; at session 15's pace it takes about 4 h 40 min.
+- Against C3, the top reads hold at SS and FF 1.7 and 1.5 ps lower,
   clock-pin slew 5.8 ps higher (52.9 ps at TT against 60) and the worst
-  slew 2.6 ps higher (317.4 ps at SS against 320); the causes were not
-  traced.
+  slew 2.6 ps higher (317.4 ps at SS against 320). Their causes in J2 are
+  in `runs/probes_s16/slew_trace.rst`; C3's databases were not on the
+  machine, so the same pins in C3 were not read.
+- The tile's power reads 10.40 mW against C3's 10.38 mW with 1,761 fewer
+  hold cells; the cause was not traced.
 - Two hold cells a bit remain on the tile's `ld_data` inputs (259 of the
-  tile's 432); the early input registers that could halve them were not
-  tried.
+  tile's 432). Clocking their registers one buffer early halved them at
+  the tree stage, but the global route's hold repair put every second
+  cell back, and two other placements of the lead buffer broke the clock
+  slew limit (`runs/probes_s16/input_lead.rst`). A lead made at global
+  route, on that stage's parasitics, was not tried.
 - The tile's port-register skew is 42.5 ps at SS against 50 ps in J, on
   `ld_valid_q`, whose lead the enable-lead step sets (A: 11.6 ps); the
   enable lead keeps a port register within 45 ps of the mean at the tree
@@ -441,8 +516,10 @@ Open:
   windows, as sign-off draws them.
 - The design has 2.3 times the placed cells of the specification's
   estimate of 396,000.
-- `signoff/pending` lists what a build of `main` is known or expected to
-  fail: the top's record check.
+- `signoff/pending` is empty. Sign-off's record of the top holds J2's
+  cell area, setup and hold (`80aedd7`) and C3's other figures, which J
+  met within 2%.
+- CI took 1,705 s at session 15's landing, over its aim of 20 minutes.
 - The flow read port-input hold at FF up to 14.8 ps better than sign-off
   (D), because with three corners loaded the SDC's reference register
   differs from the one sign-off takes at each corner alone. The touch-up
