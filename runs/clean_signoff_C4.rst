@@ -26,8 +26,8 @@ jobs ran beside it (README, "Release 1.1 in work").
 
 The top's flow ended with its views at 06:14. Its sign-off started at
 06:10:45 and the project's reports at 06:09:44, and both were still
-running when the session had to land, at about 07:20, which stops every
-run. C4 is therefore not a finished release run.
+running at 06:46 UTC, when they were stopped so that the session could
+land within its six hours. C4 is therefore not a finished release run.
 
 2 Wall time by stage
 ====================
@@ -103,7 +103,7 @@ On C4's final databases, in the same ``make signoff``:
 ==========
 
 - C4's own top sign-off and flat timing did not end. The top's sign-off
-  had passed 15 checks when the session had to land
+  had passed 15 checks, and failed none, when it was stopped
   (``runs/signoff/bfe_top_C4_partial.txt``).
 - The release 1.1 is not tagged: its one ``make signoff`` has not ended.
 

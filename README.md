@@ -106,8 +106,8 @@ check (`XCHECK PASS after 422 cycles`), the layout report (6 sessions
 at each level) and the register-file report (30.0% of the tile's cell
 area, read setup +48.6 ps and write setup +14.4 ps at SS) passed on C4's
 final databases. The top's sign-off had passed 15 checks and flat timing
-had just started when the session had to land, which stops both
-(`runs/signoff/bfe_top_C4_partial.txt`).
+had just started when both were stopped at 06:46 UTC, so that the
+session could land (`runs/signoff/bfe_top_C4_partial.txt`).
 
 J2's build was signed off with the release bars beside C4: `signoff run
 signoff/bfe_top.toml --release -j 6` in J's clone at commit `f369a1a`
