@@ -57,9 +57,10 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# rst_n and presetn are asserted asynchronously at their synchronizers and
-# released through them. Their spread is bounded to one period of the clock
-# that each one resets.
+# rst_n and presetn are asynchronous inputs. Each is sampled by the two flops
+# of its bfe_reset_sync for assertion and release alike, and no flop has an
+# asynchronous reset. Their spread is bounded to one period of the clock that
+# each one resets.
 set_max_delay 1000.0 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 5000.0 -ignore_clock_latency -from [get_ports presetn]
 

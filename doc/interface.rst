@@ -192,8 +192,9 @@ Drop state                           Beats are accepted and discarded up to
 The drop state is also entered when rst_n is released, because the H source
 is not reset with the block and may be in the middle of a sounding. Firmware
 that knows the source to be idle (for example after power-up) writes
-``CMD.RESYNC`` so that the next sounding is not discarded. STATUS.DROP shows
-the state.
+``CMD.RESYNC`` once STATUS.CORE_RESET reads 0, so that the next sounding is
+not discarded; a command written while it reads 1 is ignored. STATUS.DROP
+shows the state.
 
 3.5 Report budget
 -----------------

@@ -333,17 +333,21 @@ APB reset indicator            pclk to clk  Two-flop synchronizer             1
 
 ``bfe_cdc_handshake`` loads its hold register when it starts a transfer and
 raises the request. The destination acknowledges every request and delivers
-the held data in the cycle the request is first seen. A new transfer starts
-only when both request and acknowledge are low. Writes, commands and events
-that arrive while a transfer is under way are collected in the source domain
-and sent in the next transfer, so none is lost.
+the held data in the cycle the request is first seen, except a request that
+is already up when the destination leaves its reset, which may have been
+delivered before that reset and is acknowledged only. A new transfer starts
+only when both request and acknowledge are low. Writes and events that
+arrive while a transfer is under way are collected in the source domain and
+sent in the next transfer. An event raised while ``presetn`` is asserted is
+lost.
 
-A request that is already up when the destination leaves its reset is
-acknowledged but not delivered, because it may have been delivered before
-that reset. This keeps a command from running twice, for example a RESYNC
-that would otherwise leave the drop state that ``rst_n`` has just entered.
-A command written while STATUS.CORE_RESET is 1 is therefore ignored, and an
-event raised while ``presetn`` is asserted is lost.
+A command written while STATUS.CORE_RESET reads 1 is ignored. The pclk side
+clears its pending commands for as long as STATUS.CORE_RESET reads 1, and a
+command already in transfer when ``rst_n`` is asserted is either delivered
+before the core's reset or still up at its release, and then not delivered.
+No command written before the release therefore reaches the core after it,
+and the drop state that ``rst_n`` enters stays. A command written while
+STATUS.CORE_RESET reads 0 is collected like a write.
 
 5.2 Configuration
 -----------------

@@ -438,7 +438,7 @@ proc driving_port {pin} {
 proc item_reason {topic item} {
     if {[string match "*missing set_input_delay" $topic]} {
         if {$item in {rst_n presetn}} {
-            return "asynchronous reset, bounded by set_max_delay alone"
+            return "asynchronous input synchronized in the block by two flops, bounded by set_max_delay alone"
         }
         return ""
     }

@@ -456,6 +456,29 @@
     finish_sounding(1, 60000, 1'b0);
     release_sv();
     wait_h_ready(300);
+
+    // a RESYNC written while STATUS.CORE_RESET reads 1 is ignored, late in
+    // the reset too and behind a command that is still crossing, so the
+    // drop state entered at the release stays
+    for (int lead = 0; lead < 12; lead++) begin
+      logic [31:0] status;
+      if (lead >= 8) begin
+        apb_write(A_CMD, 32'h2);
+        clk_wait(lead - 8);
+      end
+      #(0.3 * period);
+      rst_n = 1'b0;
+      wait_status(ST_CORE_RESET, 1'b1);
+      apb_write(A_CMD, 32'h1);
+      clk_wait(lead < 8 ? lead : 2);
+      #(0.3 * period);
+      rst_n = 1'b1;
+      wait_status(ST_CORE_RESET, 1'b0);
+      pclk_wait(8);
+      apb_read(A_STATUS, status);
+      if (!status[ST_DROP]) fail($sformatf("RESYNC written during rst_n left the drop state (case %0d)", lead));
+      resync();
+    end
   endtask
 
   // ---------------------------------------------------------------------------

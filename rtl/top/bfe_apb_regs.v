@@ -147,8 +147,11 @@ module bfe_apb_regs (
   assign cfg_data = {threshold, sweeps, nb_sel};
   assign cfg_synced = status_cfg_valid & ~cfg_dirty & cfg_idle;
 
+  // A command written while STATUS.CORE_RESET reads 1, or still waiting for
+  // the handshake when it rises, is dropped, so that the drop state entered
+  // at the release of rst_n stays (doc/top.rst 5.1).
   always @(posedge pclk) begin
-    if (!rst_n) begin
+    if (!rst_n || status_core_reset) begin
       cmd_pending <= 2'b00;
     end else if (commit && select_cmd) begin
       cmd_pending <= (cmd_pending & {2{~cmd_taken}}) | apb_pwdata[1:0];
