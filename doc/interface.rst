@@ -164,7 +164,8 @@ Nb     Bits per tone   Beats per report
 8      256             456
 =====  ==============  ================
 
-rpt_valid may fall between beats while a tone is still being computed.
+rpt_valid may fall between beats while a tone is still being computed, and
+for one cycle in every tone at Nb 5.
 rpt_data and rpt_last hold while rpt_valid is high and rpt_ready is low.
 
 3.4 Malformed soundings
@@ -267,8 +268,10 @@ Register         Bits    Field         Reset    Description
 CTRL             1:0     NB_SEL        0        Nb: 0 for 4, 1 for 5, 2 for 6, 3 for 8
 CTRL             6:4     SWEEPS        4        Sweep limit, 1 to 6 (0 acts as 1, 7 as 6)
 THRESHOLD        15:0    VALUE         0        Ends a tone when the largest off-diagonal part
-                                                after a sweep is below it (Q1.15 of the
-                                                normalized matrix). 0 never ends a tone early.
+                                                after a sweep is below it (unsigned, in Q1.15
+                                                LSBs of the normalized matrix, so 0x8000 and
+                                                above end every tone after its first sweep).
+                                                0 never ends a tone early.
 CMD              0       RESYNC        0        Leave the drop state
 CMD              1       SV_RELEASE    0        Return the singular-value store to the core
                                                 and allow the next sounding
@@ -303,11 +306,20 @@ Tones 0 to 113 are mapped.
 ----------------------------
 
 Registers in the pclk domain answer with apb_pready high in the first access
-cycle (no wait state). SOUNDINGS, REPORT_CYCLES, TILE_CYCLES and the singular-value
-window are read from the core through a request and acknowledge handshake between
-the clocks, and add wait states (typically four to six pclk cycles). The
-table gives the accesses that end with apb_pslverr high. Such a write changes
-nothing, and such a read returns 0.
+cycle (no wait state). SOUNDINGS, REPORT_CYCLES, TILE_CYCLES and the
+singular-value window are read from the core through a request and
+acknowledge handshake between the clocks. A counter read has three wait
+states and a singular-value read three or four. A core read whose setup phase
+begins on the pclk edge that ends the previous core read has two more, and
+one that begins a pclk cycle later has one more.
+
+An access whose setup phase begins on the first, second or third pclk edge
+after presetn is released waits for the APB logic to leave reset. A
+pclk-domain access then has two, one and no wait states, and a core read
+three, two and one more than above.
+
+The table gives the accesses that end with apb_pslverr high. Such a write
+changes nothing, and such a read returns 0.
 
 =============================================  ==============================
 Access                                         Response
@@ -330,13 +342,33 @@ clk runs the engine, the pass-through stage and all memories. pclk runs the
 APB registers. The clocks are asynchronous, and every signal that crosses
 between them passes a two-flop synchronizer or is held data qualified by one.
 
+The table gives the greatest latency of each effect that crosses between the
+clocks, at 1.0 GHz and 200 MHz and at any phase between them. A write is
+counted from the pclk edge that completes it, and an IRQ event from the clk
+edge that accepts the beat that raises it (the H beat for H_ERROR, the last
+report beat for REPORT_DONE and OVERRUN). A register shows a result from the
+first pclk edge on which a read can begin its setup phase and return it.
+After both resets the latency is counted from the later release, and h_ready
+rises only in a state that takes beats (section 3.1).
+
+==========================  ===========================  ========
+From                        Until                        Latency
+==========================  ===========================  ========
+Write to CTRL or THRESHOLD  STATUS.CFG_SYNCED shows 1    55 ns
+Write to CMD                The core acts on it          34 ns
+Write to CMD.SV_RELEASE     h_ready high                 35 ns
+IRQ event raised            IRQ_STATUS shows it          46 ns
+Release of rst_n            h_ready high                 42 ns
+Release of presetn          h_ready high                 24 ns
+==========================  ===========================  ========
+
 6.2 Resets
 ----------
 
 Each reset pin is sampled by a two-flop synchronizer, for assertion and
-release alike. The ready outputs of a domain (h_ready for clk, apb_pready for
-pclk) are registers that fall on the third clock edge after the reset is
-asserted, and the logic behind them takes its reset one cycle later. A
+release alike. h_ready falls on the third clk edge after rst_n is asserted,
+and apb_pready on the third pclk edge after presetn is asserted. Each is a
+register, and the logic behind it takes its reset one cycle later. A
 transfer can therefore complete only on an edge at which the logic behind
 the port accepts it, and ready never changes between clock edges.
 
@@ -350,7 +382,11 @@ rst_n      8 clk cycles    Stops the engine and cancels the sounding. h_ready
                            ends without rpt_last, and the sink must discard it.
                            SOUNDINGS, REPORT_CYCLES and TILE_CYCLES clear.
                            Core-domain APB reads end with pslverr. After
-                           release the H input is in the drop state.
+                           release the H input is in the drop state. An IRQ
+                           event can be lost if it is raised after the
+                           assertion or up to 3 clk cycles before it, or up
+                           to 32 clk cycles before it when it arrives while
+                           the transfer of an earlier event is under way.
 presetn    4 pclk cycles   Returns every register to its reset value, clears
                            IRQ_STATUS and ends a pending core-domain read.
 =========  ==============  ====================================================
@@ -358,12 +394,13 @@ presetn    4 pclk cycles   Returns every register to its reset value, clears
 Neither reset clears the pass-through stage or the memories.
 
 After either reset the pclk side sends the complete configuration to the
-core again. h_ready stays low from the assertion of either reset until the
-core has received the complete configuration after both resets are
-released, so that no sounding starts with a configuration that differs from
-the registers. A configuration written while the block is idle applies to
-the next sounding whose first beat is accepted after STATUS.CFG_SYNCED reads
-1 again.
+core again. h_ready falls after the assertion of either reset and stays low
+until the core has received the complete configuration after both resets
+are released, so that no sounding starts with a configuration that differs
+from the registers. After presetn is asserted, h_ready falls on the fourth
+clk edge after the second pclk edge, before the APB registers take their
+reset. A configuration written while the block is idle applies to the next
+sounding whose first beat is accepted after STATUS.CFG_SYNCED reads 1 again.
 
 6.3 Test mode
 -------------

@@ -102,8 +102,8 @@ tones complete.
 
 The table gives the cycles per tone that each legal tile count allows, with
 the 1,300 cycles a tone that the requirements estimate. The tile as built
-takes 804 cycles from its first load beat to its drain request and 835 cycles
-of busy time a tone on the workload, so 12 tiles leave a wide margin.
+takes 804 cycles from its first load beat to its drain request, so 12 tiles
+leave a wide margin.
 
 =========  =================  ==================  ===========================
 Tiles      Tones per tile     Allowed T (cycles)  Report at T = 1,300
@@ -114,9 +114,10 @@ Tiles      Tones per tile     Allowed T (cycles)  Report at T = 1,300
 =========  =================  ==================  ===========================
 
 The tile's schedule and its measured cycles per tone are in ``doc/tile.rst``.
-The workload run of the testbench prints ``FIGURE report_cycles`` and
-``FIGURE tone_cycles``. With 12 tiles it measured 8,031 and 835 cycles
-(``signoff run signoff/bfe_top.toml --only bench`` at commit befa063).
+The workload run of the top-level testbench prints ``FIGURE report_cycles``
+and ``FIGURE tone_cycles`` (TILE_CYCLES divided by 114). With 12 tiles it
+measured 8,094 report cycles and 839 busy cycles a tone at commit 31ddfaa
+(``signoff run signoff/bfe_top.toml --only lock,design,bench,coverage``).
 
 Sweep limits 5 and 6 take about 1.25 and 1.5 times as long and can exceed the
 budget. IRQ_STATUS.OVERRUN flags a report that took more than 14,000 cycles.

@@ -535,11 +535,27 @@ Sweeps  sigma rms     sigma max     1 - d max       offdiag rms  offdiag max
 6       5.4           22.5          4.1e-4          0.0037       0.027
 ======  ============  ============  ==============  ===========  ===========
 
-The iteration has converged after three sweeps. The remaining error comes
-from rounding in the 18-bit datapath, which has one guard bit below Q1.15,
-and is below one LSB of the 8-bit report quantizer. The [[1, 1], [1, 2j]]
-block, alone and under a random unitary similarity (tones 88 and 101 of the
-workload case), ends with off-diagonal parts of at most one LSB.
+The figures are those of this sample and not bounds for every tone. Single
+tones exceed the rows for one, two and three sweeps. At four sweeps the
+remaining error of the sample comes from rounding in the 18-bit datapath,
+which has one guard bit below Q1.15, and is below one LSB of the 8-bit
+report quantizer. The [[1, 1], [1, 2j]] block, alone and under a random
+unitary similarity (tones 88 and 101 of the workload case), ends with
+off-diagonal parts of at most one LSB.
+
+The tone in the following table has the singular values 0.0288, 0.0175,
+0.0068 and 0.0045. In the bit-accurate model its V keeps an off-diagonal of
+0.109 against a double-precision SVD at sweep limit 3, and 0.012 at sweep
+limit 4. The elements are given as (Re, Im) in Q1.15 LSBs.
+
+===  ============  ============  ============  ============
+Row  Column 0      Column 1      Column 2      Column 3
+===  ============  ============  ============  ============
+0    (93, 261)     (-83, 29)     (-94, 25)     (-159, -663)
+1    (85, 224)     (67, -324)    (273, -79)    (-127, -241)
+2    (-94, 140)    (-84, 45)     (-294, -117)  (145, -202)
+3    (328, -85)    (40, 176)     (-118, -12)   (-195, 101)
+===  ============  ============  ============  ============
 
 An all-zero tone shows the limit of the inverting quadrant step: vectoring
 a zero vector returns an arbitrary angle, the inversion then turns zero into

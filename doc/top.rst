@@ -280,7 +280,8 @@ follows three rules:
 - In the cycle after a beat that carries ``h_last`` or is beat 455 is
   accepted, ``h_ready`` is set low, so that the check of that beat moves the
   sounding state machine before the port opens again.
-- A beat that is accepted on the edge after an early ``h_last`` waits in the
+- A beat that is accepted on the edge after an early ``h_last``, or after a
+  beat with ``h_last`` that ends the drop state during an abort, waits in the
   port register until the abort of section 4.1 has ended, and then starts the
   next sounding. ``h_ready`` stays low while it waits.
 
@@ -305,8 +306,8 @@ clk         SRAM     Returns a counter at once, or reads the singular-value stor
 clk         CAPTURE  Takes the SRAM output and raises the acknowledge
 ==========  =======  ===============================================================
 
-A core read has three or four wait states, including the clear phase of a
-read just before it.
+The wait states that result are given in section 5.1 of the interface
+document.
 
 5 Clock-domain crossings
 ========================

@@ -107,8 +107,9 @@ pt_out                           Equals pt_in of two clk edges earlier, through
                                  both resets
 h_ready                          Changes only on a clk edge. Low from the
                                  second edge after rst_n falls, for three edges
-                                 after rst_n rises, from ten clk cycles after
-                                 presetn falls, for three clk cycles after it
+                                 after rst_n rises, from four pclk and six clk
+                                 cycles after presetn falls, for three clk
+                                 cycles after it
                                  rises, from the acceptance of beat 455 until
                                  the last report beat, and while firmware owns
                                  the singular values. A beat offered in an
@@ -602,6 +603,10 @@ weakly or not at all.
 - The interrupt and status windows of section 1.4 are wider than the
   datasheet's three cycles of lag, and a design that is slower within them
   passes.
+- The 8 pclk window for a core event is shorter than the 46 ns that the
+  interface document allows for an event that arrives while the transfer of
+  an earlier one is under way. No run raises two events that close together,
+  so that case is not exercised.
 - Mutants 27 and 103 would show at the tile's own ports (27 as different
   outputs after a one-cycle reset between tones, 103 as a beat taken while
   the tile is busy). The tile has no bench of its own, so neither is checked
