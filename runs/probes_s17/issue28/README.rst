@@ -2,9 +2,9 @@
 .. README.rst : crossing latency probe behind the interface figures
 .. ===========================================================================
 
-=====================================
+======================================
 Crossing latencies at the rated clocks
-=====================================
+======================================
 
 ``probe28_tb.sv`` drives the RTL of commit ``31ddfaa`` at 1.0 GHz and
 200 MHz and measures the latencies that doc/interface.rst 5.1, 6.1 and 6.2
@@ -17,20 +17,20 @@ missed, and gave no figure that was used.
 
 The lines of the summary behind the documents:
 
-==============================  ===========================================
-Document figure                 Summary line
-==============================  ===========================================
-Core read wait states           ``reads kind 0..1 gap0 5 gap1 4 gap2 3``
-Wait states after presetn       ``after presetn kind 0..3 setup on edge``
-CFG_SYNCED, 55 ns               ``cfg worst 11 pclk cycles``
-CMD acts, 34 ns                 ``cmd worst 33.01..33.99 ns``
-IRQ_STATUS, 46 ns               ``event worst 45.01..45.99 ns``
-h_ready after rst_n, 42 ns      ``rst_n released: h_ready high at most``
-h_ready after presetn, 24 ns    ``presetn released: h_ready high at most``
-h_ready at presetn              ``presetn asserted: h_ready fell on clk edge 4``
-Events lost at rst_n            ``rstloss alone`` and ``rstloss gap 1..3``
-Beat after a drop-ending h_last ``dropabort``
-==============================  ===========================================
+=================================  ===========================================
+Document figure                    Summary line
+=================================  ===========================================
+Core read wait states              ``reads kind 0..1 gap0 5 gap1 4 gap2 3``
+Wait states after presetn          ``after presetn kind 0..3 setup on edge``
+CFG_SYNCED, 55 ns                  ``cfg worst 11 pclk cycles``
+CMD acts, 34 ns                    ``cmd worst 33.01..33.99 ns``
+IRQ_STATUS, 46 ns                  ``event worst 45.01..45.99 ns``
+h_ready after rst_n, 42 ns         ``rst_n released: h_ready high at most``
+h_ready after presetn, 24 ns       ``presetn released: h_ready high at most``
+h_ready at presetn                 ``presetn asserted: h_ready fell on clk edge 4``
+Events lost at rst_n               ``rstloss alone`` and ``rstloss gap 1..3``
+Beat after a drop-ending h_last    ``dropabort``
+=================================  ===========================================
 
 The 46 ns and the 32-cycle window of lost events come from two events
 forced one clk cycle apart at the crossing's inputs (``report_done`` and
