@@ -60,3 +60,25 @@ A fourth copy of the tile had a wire on M7 added to the net ``busy``::
 
     FAIL  layers: net busy is routed on M7
     check_floorplan: bfe_tile FAILED, 1 broken rules
+
+3 Reset synchronizer flops
+==========================
+
+On K1's placed top (commit ``31ddfaa``) the scan rule failed on the four
+stages of the two reset synchronizers::
+
+    FAIL  scan: 4 flops of DFFHQNx1_ASAP7_75t_L have no scan twin
+
+``flow/scripts/scan.tcl`` keeps these flops off the chains by design, so
+the rule now counts instances named ``*_stage_n`` apart. On the same
+database it then reads::
+
+    pass  scan: 5 chains hold all 3081 scan flops, 4 reset synchronizer flops off the chains
+
+A copy of that database with one plain DFFHQNx1 added in ``u_apb_regs``
+(``u_apb_regs.stray_flop``) still fails::
+
+    FAIL  scan: 1 flops of DFFHQNx1_ASAP7_75t_L have no scan twin
+    check_floorplan: bfe_top FAILED, 1 broken rules
+
+The top's check is not part of CI, which checks the tile.

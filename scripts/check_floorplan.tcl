@@ -309,7 +309,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
 }
 
+# Reset synchronizer stages stay off the chains, as scan.tcl leaves them
 set scan_flops 0
+set sync_flops 0
 set other_flops [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -318,6 +320,8 @@ foreach inst [$block getInsts] {
         if {[dict exists $on_chain [$inst getName]] && [dict get $on_chain [$inst getName]] > 1} {
             fail scan "[$inst getName] is on more than one chain"
         }
+    } elseif {[regexp {_stage_n\$} [$inst getName]]} {
+        incr sync_flops
     } elseif {[regexp {^DFF} $master]} {
         dict incr other_flops $master
     }
@@ -331,7 +335,7 @@ dict for {master count} $other_flops {
     }
 }
 if {![llength [lsearch -all $failures scan:*]]} {
-    pass scan "$chains chains hold all $scan_flops scan flops"
+    pass scan "$chains chains hold all $scan_flops scan flops, $sync_flops reset synchronizer flops off the chains"
 }
 
 # ----------------------------------------------------------------------------
