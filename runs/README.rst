@@ -98,6 +98,9 @@ J2     top     window, three checks  19,388  52.7%  +84.7        0             +
 J2     top     release signoff run   19,388  52.7%  +84.7        0             +5.2       0     0    3,449      clean_signoff_C4.rst
 C4     tile    release make signoff  72,687  53.5%  +13.3        0             +9.5       0     0    8,189      clean_signoff_C4.rst
 C4     top     final (release run)   19,388  52.7%  --           --            --         --    n/r  3,449      clean_signoff_C4.rst
+R5     tile    placed (stopped)      --      --     --           --            --         n/r   n/r  --         mend_K1.rst
+T26    tile    routed (stopped)      --      --     --           --            --         0     n/r  --         mend_K1.rst
+K1     top     final, flow report    --      --     +35.1        0             +6.0       0     n/r  --         mend_K1.rst
 =====  ======  ====================  ======  =====  ===========  ============  =========  ====  ===  =========  ===============================
 
 The RTL changed between runs (the tile between T3 and T7, the top before
@@ -114,6 +117,14 @@ release 1.0.1's tile views.
 
 2 Current state
 ===============
+
+R5, T26 and K1 (``mend_K1.rst``) are the runs of commit ``31ddfaa``,
+the CORE_RESET command mend. The release run R5 was stopped after the
+tile's placement, because the machine ran 2.1 to 2.8 times as long as in
+session 15. T26 took the tile on from R5's placement, equal to J through
+the detailed route, and K1 built the mended top on the committed tile
+views to its final files and views. K1's figures are the flow's own; no
+sign-off check ran on it.
 
 Release run C4 of 1.1 (``clean_signoff_C4.rst``), one ``make signoff
 SIGNOFF_FLAGS=--release`` from an empty ``build/`` at commit ``80aedd7``,
