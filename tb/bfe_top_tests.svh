@@ -533,6 +533,41 @@
     wait_h_ready(300);
     pclk_wait(8);
     apb_touch(A_STATUS);
+
+    // two H_ERROR events raised while presetn is asserted, an early h_last
+    // and the beat after it, are lost, so IRQ_STATUS reads 0 after the release
+    begin
+      int judged;
+      judged = 0;
+      for (int lead = 0; lead < 12; lead++) begin
+        logic [31:0] value;
+        int          errors_before;
+        bit          both_taken;
+        errors_before = h_errors;
+        h_jobs.push_back(make_job(CASE_WORKLOAD, GAP_FULL, 1, 0, 0));
+        h_jobs.push_back(make_job(CASE_WORKLOAD, GAP_FULL, 1, 0, -1));
+        while (!src_paused) @(negedge clk);
+        @(posedge pclk);
+        #((0.1 + 0.07 * lead) * pclk_period);
+        presetn = 1'b0;
+        clk_wait(lead % 8);
+        src_release = 1'b1;
+        #(12.0 * pclk_period);
+        both_taken = (h_errors == errors_before + 2);
+        presetn = 1'b1;
+        pclk_wait(40);
+        apb_read(A_IRQ_STATUS, value);
+        if (both_taken) begin
+          judged++;
+          if (value[EV_H_ERROR])
+            fail($sformatf("H_ERROR raised while presetn was asserted reached IRQ_STATUS (case %0d)", lead));
+        end
+        wait_jobs_done(src_jobs_done + h_jobs.size() + (src_active ? 1 : 0), 2000);
+        apb_write(A_IRQ_STATUS, 32'h7);
+      end
+      if (judged < 4) fail($sformatf("only %0d cases took both beats while presetn was asserted", judged));
+    end
+    wait_cfg_synced();
   endtask
 
   // ---------------------------------------------------------------------------

@@ -142,8 +142,11 @@ module bfe_cdc (
 
   assign event_new = {overrun, h_error, report_done};
 
+  // Nothing is collected while the core sees the APB reset, since the
+  // destination refuses only the transfer that is up at its release and
+  // would deliver what collected behind it.
   always @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || apb_in_reset) begin
       event_pending <= 3'b000;
     end else if (event_taken) begin
       event_pending <= event_new;
