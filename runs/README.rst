@@ -101,6 +101,8 @@ C4     top     final (release run)   19,388  52.7%  --           --            -
 R5     tile    placed (stopped)      --      --     --           --            --         n/r   n/r  --         mend_K1.rst
 T26    tile    routed (stopped)      --      --     --           --            --         0     n/r  --         mend_K1.rst
 K1     top     final, flow report    --      --     +35.1        0             +6.0       0     n/r  --         mend_K1.rst
+M1     tile    release signoff run   72,687  53.5%  +13.3        0             +9.5       0     0    8,189      signoff_M1.rst
+M1     top     signoff run, no end   --      --     --           --            --         --    n/r  --         signoff_M1.rst
 =====  ======  ====================  ======  =====  ===========  ============  =========  ====  ===  =========  ===============================
 
 The RTL changed between runs (the tile between T3 and T7, the top before

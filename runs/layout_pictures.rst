@@ -9,20 +9,26 @@ Unit pictures of the routed levels
 1 Pictures
 ==========
 
-``bfe_tile_units.png`` shows the routed tile and
-``bfe_top_units.png`` the routed top of candidate J of release 1.1
-(``candidate_J_s15.rst``), each with its placed cells
-coloured by unit. Both are drawn by ``scripts/unit_picture.py`` through
+``bfe_tile_units.png`` shows the routed tile of candidate J of release
+1.1 (``candidate_J_s15.rst``), and ``bfe_top_units.png`` the routed top of
+build M1 (``signoff_M1.rst``), each with its placed cells coloured by
+unit. Both are drawn by ``scripts/unit_picture.py`` through
 ``make pictures`` (``scripts/pictures.mk``), which reads the DEF that the
 final stage writes beside its database. The script reads the DEF and the
 LEF sizes of the cells and macros, and renders with the klayout module of
 ``$PYTHON_EXE``. Each level takes about 5 s on one thread, and a second run
 gave byte-identical files.
 
-The pictures held now were drawn from J's final DEF files by ``make
-pictures`` in J's clone on 2026-12-28 (about 00:00 UTC); their legends
-give J's counts (the tile 707 hold and repair buffers and 272 clock tree
-buffers, the top 6,840 and 1,110). The counts and the table in the rest
+The top's picture was drawn from M1's final DEF (K1's, written
+2026-12-28 23:50 UTC) by ``make pictures`` in M1's clone on 2026-12-29
+(55 s for both levels). Its legend gives M1's counts (6,923 hold and
+repair buffers and 1,057 clock tree buffers). M1's tile equals J's in
+every file, so the tile's picture was kept.
+
+The tile's picture was drawn from J's final DEF by ``make pictures`` in
+J's clone on 2026-12-28 (about 00:00 UTC); its legend gives J's counts
+(707 hold and repair buffers and 272 clock tree buffers). J's top
+picture, now replaced, gave 6,840 and 1,110. The counts and the table in the rest
 of this record are those of the earlier drawings from C1 and C3.
 
 The pictures were first drawn from run C1 and drawn again from C3's final
