@@ -57,12 +57,13 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# rst_n and presetn are asynchronous inputs. Each is sampled by the two flops
-# of its bfe_reset_sync for assertion and release alike, and no flop has an
-# asynchronous reset. Their spread is bounded to one period of the clock that
-# each one resets.
+# rst_n and presetn are asynchronous inputs. rst_n is sampled by the two
+# flops of a bfe_reset_sync on clk, presetn by one on pclk and one on clk,
+# for assertion and release alike, and no flop has an asynchronous reset.
+# Both are bounded to one clk period, so that the clk side sees presetn
+# released before the pclk logic leaves its reset.
 set_max_delay 1000.0 -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay 5000.0 -ignore_clock_latency -from [get_ports presetn]
+set_max_delay 1000.0 -ignore_clock_latency -from [get_ports presetn]
 
 # ----------------------------------------------------------------------------
 # Budget against the mean clock arrival

@@ -79,9 +79,9 @@ reason = "core reset pin, synchronized for assertion and release by bfe_reset_sy
 [[crossing]]
 scheme = "reset"
 from   = ["presetn"]
-to     = ["u_reset_ctrl.u_apb_sync.first_stage_n"]
+to     = ["u_reset_ctrl.u_apb_sync.first_stage_n", "u_reset_ctrl.u_apb_core_sync.first_stage_n"]
 modes  = ["func"]
-reason = "APB reset pin, synchronized for assertion and release by bfe_reset_sync"
+reason = "APB reset pin, synchronized for assertion and release by a bfe_reset_sync on pclk and one on clk"
 
 [[crossing]]
 scheme = "reset"

@@ -30,6 +30,7 @@ module bfe_cdc (
   input  wire        clk,
   input  wire        core_rst_n,
   input  wire        core_port_rst_n,
+  input  wire        apb_core_rst_n,
   output reg  [1:0]  shadow_nb,
   output reg  [2:0]  shadow_sweeps,
   output reg  [15:0] shadow_threshold,
@@ -142,11 +143,11 @@ module bfe_cdc (
 
   assign event_new = {overrun, h_error, report_done};
 
-  // Nothing is collected while the core sees the APB reset, since the
-  // destination refuses only the transfer that is up at its release and
-  // would deliver what collected behind it.
+  // Nothing is collected while presetn is seen on clk, because the pclk side
+  // refuses only the transfer that is up at its release and would deliver
+  // what collected behind it.
   always @(posedge clk) begin
-    if (!core_rst_n || apb_in_reset) begin
+    if (!core_rst_n || !apb_core_rst_n) begin
       event_pending <= 3'b000;
     end else if (event_taken) begin
       event_pending <= event_new;

@@ -18,6 +18,7 @@ module bfe_reset_ctrl #(
   output reg  [NUM_TILES-1:0] tile_rst_n,
   output wire                 apb_port_rst_n,
   output reg                  apb_rst_n,
+  output wire                 apb_core_rst_n,
   output wire                 gate_test
 );
 
@@ -36,6 +37,15 @@ module bfe_reset_ctrl #(
     .rst_in_n  (presetn),
     .test_mode (test_mode),
     .rst_out_n (apb_port_rst_n)
+  );
+
+  // presetn is also sampled on clk, so that the core sees its release within
+  // two clk cycles, before the APB logic leaves its reset
+  bfe_reset_sync u_apb_core_sync (
+    .clk       (clk),
+    .rst_in_n  (presetn),
+    .test_mode (test_mode),
+    .rst_out_n (apb_core_rst_n)
   );
 
   // Logic resets one cycle after the port registers

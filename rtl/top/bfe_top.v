@@ -48,6 +48,7 @@ module bfe_top #(
   wire [NUM_TILES-1:0]    tile_rst_n;
   wire                    apb_port_rst_n;
   wire                    apb_rst_n;
+  wire                    apb_core_rst_n;
   wire                    gate_test;
 
   // Shadow and sounding register
@@ -178,6 +179,7 @@ module bfe_top #(
     .tile_rst_n      (tile_rst_n),
     .apb_port_rst_n  (apb_port_rst_n),
     .apb_rst_n       (apb_rst_n),
+    .apb_core_rst_n  (apb_core_rst_n),
     .gate_test       (gate_test)
   );
 
@@ -246,6 +248,7 @@ module bfe_top #(
     .clk               (clk),
     .core_rst_n        (core_rst_n),
     .core_port_rst_n   (core_port_rst_n),
+    .apb_core_rst_n    (apb_core_rst_n),
     .shadow_nb         (shadow_nb),
     .shadow_sweeps     (shadow_sweeps),
     .shadow_threshold  (shadow_threshold),
