@@ -388,7 +388,10 @@ rst_n      8 clk cycles    Stops the engine and cancels the sounding. h_ready
                            to 32 clk cycles before it when it arrives while
                            the transfer of an earlier event is under way.
 presetn    4 pclk cycles   Returns every register to its reset value, clears
-                           IRQ_STATUS and ends a pending core-domain read.
+                           IRQ_STATUS and ends a pending core-domain read. An
+                           IRQ event raised while presetn is asserted is
+                           lost, and so can be one raised up to 10 ns after
+                           its release.
 =========  ==============  ====================================================
 
 Neither reset clears the pass-through stage or the memories.

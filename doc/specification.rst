@@ -205,9 +205,9 @@ the clocks uses a two-flop synchronizer or held data qualified by one.
 6.2 Resets
 ----------
 
-rst_n and presetn each pass a two-flop synchronizer, for assertion as well
-as release, so that no register behind them samples a reset edge inside its
-setup window. The ready outputs of the domain fall on the edge after the
+rst_n passes a two-flop synchronizer, and presetn one in each clock domain,
+for assertion as well as release, so that no register behind them samples a
+reset edge inside its setup window. The ready outputs of the domain fall on the edge after the
 synchronizer asserts, and the logic behind them resets one cycle later, so no
 transfer completes while that logic is in reset. The tiles take a registered
 copy of the core reset. The minimum lengths (rst_n 8 clk cycles, presetn 4
@@ -218,7 +218,7 @@ datasheet, section 6.
 --------
 
 Scan is full at both levels. ASAP7 scan flops have no asynchronous reset, so
-every flop except the two reset synchronizers uses a synchronous reset or
+every flop except the reset synchronizers uses a synchronous reset or
 none. Clock gates are ICGs whose test enable is scan_en OR test_mode. The
 tile has four chains. The top has four clk chains, each of which runs through
 the top's own flops and then through the same chain of every tile, and one

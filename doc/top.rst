@@ -329,6 +329,9 @@ STATUS bits                    clk to pclk  Two-flop synchronizer each        5
 APB reset indicator            pclk to clk  Two-flop synchronizer             1
 =============================  ===========  ================================  ====
 
+``presetn`` is also sampled on ``clk`` by a ``bfe_reset_sync`` of its own
+(``u_apb_core_sync``), which the event crossing uses (section 5.1).
+
 5.1 Handshake
 -------------
 
@@ -337,10 +340,20 @@ raises the request. The destination acknowledges every request and delivers
 the held data in the cycle the request is first seen, except a request that
 is already up when the destination leaves its reset, which may have been
 delivered before that reset and is acknowledged only. A new transfer starts
-only when both request and acknowledge are low. Writes and events that
-arrive while a transfer is under way are collected in the source domain and
-sent in the next transfer. An event raised while ``presetn`` is asserted is
-lost.
+only when both request and acknowledge are low. Apart from the reset cases
+below, writes and events that arrive while a transfer is under way are
+collected in the source domain and sent in the next transfer.
+
+An IRQ event raised while ``presetn`` is asserted is lost, and so can be one
+raised before the second pclk edge after its release (10 ns). Every later
+event is delivered. The clk side clears its pending events for as long as
+``apb_core_rst_n`` shows ``presetn``, which ends two clk edges after the
+release. An event already in transfer when ``presetn`` is asserted is
+either delivered before the APB reset, which then clears IRQ_STATUS, or
+still up at the release, and then not delivered. The same holds for an
+event sent after ``apb_core_rst_n`` falls whose request the pclk side sees
+before its second edge. No event raised during the reset therefore reaches
+IRQ_STATUS after it.
 
 A command written while STATUS.CORE_RESET reads 1 is ignored. The pclk side
 clears its pending commands for as long as STATUS.CORE_RESET reads 1, and a
@@ -376,8 +389,8 @@ releases after two edges and is bypassed when ``test_mode`` is high. Assertion
 is synchronized as well as release, so that ``h_ready`` and ``apb_pready``
 never sample a reset edge inside their setup window and cannot go metastable
 in front of a running neighbour. No flip-flop has an asynchronous reset. The
-two synchronizer flip-flops of each reset stay off the scan chains. The reset nets are listed in the following
-table.
+two flip-flops of each reset synchronizer stay off the scan chains. The reset
+nets are listed in the following table.
 
 ===============  =====================================  =========================================
 Net              Source                                 Users
@@ -389,6 +402,7 @@ engine_rst_n     core_rst_n, one edge later, or ABORT   Scheduler, broadcast, dr
 tile_rst_n[k]    core_rst_n, two edges later, or ABORT  Tile k
 apb_port_rst_n   u_apb_sync                             ``apb_pready``
 apb_rst_n        apb_port_rst_n, one edge later         APB registers, pclk crossings
+apb_core_rst_n   u_apb_core_sync, on clk                Pending IRQ events
 ===============  =====================================  =========================================
 
 6.2 Sequence

@@ -180,8 +180,8 @@ First access after presetn               3 pclk       Wait states on pclk-domain
                                                       registers
 =======================================  ===========  ==========================
 
-A core event that falls within a pclk cycle of a presetn release leaves its
-IRQ_STATUS bit unknown until it is next read.
+A core event raised while presetn is asserted, or before the second pclk edge
+after its release, leaves its IRQ_STATUS bit unknown until it is next read.
 
 2 Runs
 ======
@@ -232,19 +232,24 @@ Run                         Drives                           Checks             
                             on beat 460, no h_last, RESYNC   STATUS.DROP, each good sounding
                             during a sounding                exact, RESYNC outside the drop
                                                              state ignored
-``test=core_reset``         rst_n during an H transfer at    No report after the cut, report  R5, R8, C4,
-                            beat 200, during a report        cut without rpt_last, counters   C5
+``test=core_reset``         rst_n during an H transfer at    No report after the cut, report  R5, R8, C4, C5
+                            beat 200, during a report        cut without rpt_last, counters
                             transfer at beat 100, and while  cleared, drop state, the held
                             the source holds beat 455 with   beat taken only after the
                             h_last, the next sounding right  resend, next sounding at Nb 8,
-                            behind it. Core reads during     pslverr on reads in reset
-                            reset
+                            behind it. Core reads during     pslverr on reads in reset, drop
+                            reset. Twelve RESYNC writes      state kept after each RESYNC
+                            during rst_n, four of them       written in reset
+                            behind a command still crossing
 ``test=apb_reset``          presetn in the access phase of   Registers at defaults, first     R4, R8, C5
                             a CTRL write and a THRESHOLD     access after release answered
                             read, and during three pending   correctly, singular values
                             core-domain reads, with an       kept, IRQ_STATUS cleared, store
                             access in the first pclk cycle   still owned, h_ready back after
-                            after each release               SV_RELEASE
+                            after each release. Twelve       SV_RELEASE, no H_ERROR in
+                            pairs of H_ERROR events (an      IRQ_STATUS after a pair raised
+                            early h_last and the beat after  in reset
+                            it) raised during presetn
 ``test=min_reset``          Three rounds of random traffic,  Recovery and the next sounding   Resets at
 (seeds 1 and 2)             then rst_n for 8 clk cycles,     exact, CFG_SYNCED back after     minimum length
                             presetn for 4 pclk cycles, or    each pass, read outcomes per
@@ -605,8 +610,8 @@ weakly or not at all.
   passes.
 - The 8 pclk window for a core event is shorter than the 46 ns that the
   interface document allows for an event that arrives while the transfer of
-  an earlier one is under way. No run raises two events that close together,
-  so that case is not exercised.
+  an earlier one is under way. No run raises two events that close together
+  outside a reset, so that case is not exercised.
 - Mutants 27 and 103 would show at the tile's own ports (27 as different
   outputs after a one-cycle reset between tones, 103 as a beat taken while
   the tile is busy). The tile has no bench of its own, so neither is checked
