@@ -103,6 +103,8 @@ T26    tile    routed (stopped)      --      --     --           --            -
 K1     top     final, flow report    --      --     +35.1        0             +6.0       0     n/r  --         mend_K1.rst
 M1     tile    release signoff run   72,687  53.5%  +13.3        0             +9.5       0     0    8,189      signoff_M1.rst
 M1     top     signoff run, no end   --      --     --           --            --         --    n/r  --         signoff_M1.rst
+M2     tile    release signoff run   72,687  53.5%  +13.3        0             +9.5       0     0    8,189      mend_M2.rst
+M2     top     ECO (touch-up open)   --      --     +55.5        0             -1.9       0     n/r  --         mend_M2.rst
 =====  ======  ====================  ======  =====  ===========  ============  =========  ====  ===  =========  ===============================
 
 The RTL changed between runs (the tile between T3 and T7, the top before
@@ -119,6 +121,14 @@ release 1.0.1's tile views.
 
 2 Current state
 ===============
+
+M2 (``mend_M2.rst``) is the layout of commit ``d48c087``, which adds the
+IRQ event mend to the CORE_RESET command mend. Its tile, built from an
+empty folder, equals J, C4 and M1 in every file and passed sign-off with
+the release bars. Its top reached the ECO (setup +55.5 ps, hold -1.9 ps
+before the touch-up's hold repair), and its touch-up had not ended when
+the session landed. M1 (``signoff_M1.rst``), the build of ``31ddfaa``,
+has a signed-off tile and a top whose verdict was lost with the machine.
 
 R5, T26 and K1 (``mend_K1.rst``) are the runs of commit ``31ddfaa``,
 the CORE_RESET command mend. The release run R5 was stopped after the

@@ -9,7 +9,7 @@ values over APB. A 289-bit soft-bit bus passes through in two register stages.
 The block is built in ASAP7 at 1.0 GHz, with OpenROAD-flow-scripts for
 synthesis and the project's own Tcl stages after it.
 
-![Routed top level of candidate J of release 1.1 with its units, SRAMs and clock trunk](runs/bfe_top_units.png)
+![Routed top level of build M1 (the top of commit 31ddfaa) with its units, SRAMs and clock trunk](runs/bfe_top_units.png)
 
 ## Status
 
@@ -19,32 +19,37 @@ from an empty `build/` (run C3, `runs/clean_signoff_C3.rst`), gave
 **SIGNOFF PASS** at both levels with the release bars, and the project's
 own reports (scan flush through both levels, four-state reset, layout,
 register file and flat timing) passed on the same databases. Its RTL is
-that of commit `c0501ef`. `doc/integration.rst` and the hand-off notes
-describe this build.
+that of commit `c0501ef`. `doc/integration.rst` gives this build's
+figures, and its section 5 the reset synchronizers of `main`.
 
 The branch `main` is **not signed off**. It holds release 1.1 in work,
-the recovery of hold buffers in the flow, and since commit `31ddfaa` one
-RTL change: a command written while STATUS.CORE_RESET reads 1 is dropped
-on the pclk side (`doc/top.rst` 5.1). The flow of 1.1 on the RTL of
-`c0501ef` passed sign-off with the release bars at both levels, but in
-two runs on two folders (tile in release run C4 at `80aedd7`, top on
-build J2), not in one `make signoff`. The top of `31ddfaa` was laid out
-in run K1 (section "Release 1.1 in work"); its sign-off and the release
-run of both levels remain. The tile's RTL and flow did not change, and
-its views are those of C4.
+the recovery of hold buffers in the flow, and two RTL changes at the top
+since `c0501ef`: a command written while STATUS.CORE_RESET reads 1 is
+dropped on the pclk side (commit `31ddfaa`), and IRQ events are no
+longer collected while `presetn` is seen on `clk` (commit `d48c087`),
+both in `doc/top.rst` 5.1. The tile's RTL and flow did not change. Build
+M2 of `d48c087` (`runs/mend_M2.rst`) gave a tile equal to C4's in every
+file, which passed sign-off with the release bars. Its top reached the
+ECO, and its touch-up had not ended when session 19 landed, so the top
+of `main` has no final files, GDS or sign-off. The flow of 1.1 on the
+RTL of `c0501ef` passed sign-off with the release bars at both levels,
+in two runs on two folders (tile in release run C4 at `80aedd7`, top on
+build J2).
 
 ## Targets and results
 
 The table gives the targets, release 1.0.1 (run C3, signed off) and
-`main`. For `main` the tile column is C4 (`runs/signoff/bfe_tile_C4.txt`,
-SIGNOFF PASS with the release bars) and the top is K1 on that tile's
-views, with the figures that K1's own runs give (the flow's final timing report of K1 at commit `31ddfaa`; sign-off was not run on K1). Sign-off's
+`main`. For `main` the tile figures are M2's and C4's, which are equal
+(`runs/signoff/bfe_tile_M2.txt`, SIGNOFF PASS with the release bars).
+The top's figures are K1's, the top of `31ddfaa` before the IRQ event
+mend, from the flow's final timing report; sign-off did not give K1 a
+verdict, and M2's top has not ended its flow. Sign-off's
 lines of C3 are in `runs/signoff/bfe_tile_C3.txt` and
 `runs/signoff/bfe_top_C3.txt`, the flat timing sessions in
 `runs/signoff/flat_*_C3.txt`, and every run is recorded in
 `runs/README.rst`.
 
-| Target | Specification | Release 1.0.1 (C3) | `main` (C4 tile, K1 top) | Source |
+| Target | Specification | Release 1.0.1 (C3) | `main` (M2 tile, K1 top) | Source |
 |---|---|---|---|---|
 | Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, release bars) | **SIGNOFF PASS** (29 checks, release bars) | `signoff run signoff/bfe_tile.toml --release` |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (31 checks, release bars) | not run on K1 | `signoff run signoff/bfe_top.toml --release` |
@@ -76,7 +81,7 @@ lines of C3 are in `runs/signoff/bfe_tile_C3.txt` and
 ## Release 1.1 in work
 
 Release 1.1 recovers hold buffers in the flow and carries the CORE_RESET
-command mend. No limit, constraint or port budget changed for the
+command mend and the IRQ event mend. No limit, constraint or port budget changed for the
 recovery. The flow now mends hold with the kit's delay cells at the tree
 and global-route stages, takes back hold cells that later estimates no
 longer need, orders both levels' chains along the built tree, and holds
@@ -93,8 +98,15 @@ the causes, fixes, trials and a table against C3).
 | R5 | `31ddfaa` | release run stopped after the tile's placement, since the machine ran 2.1 to 2.8 times as long as in J | `runs/mend_K1.rst` |
 | T26 | `31ddfaa` | tile flow from R5's placed database, equal to J in all 13 files through the detailed route; stopped in the ECO | `runs/repeatability_s17/` |
 | K1 | `31ddfaa` | top of the mend on the committed tile views: routed, no DRC violation at the router, flow setup +35.1 ps and hold +10.0/+8.9/+6.0 ps at SS/TT/FF; LEF equal to J2's, Liberty views differ and are committed | `runs/mend_K1.rst` |
+| M1 | `31ddfaa` | R5's tile and K1's top in one folder: tile SIGNOFF PASS with the release bars; the top's sign-off had passed 27 checks when session 18 ended, and its verdict was lost with the machine | `runs/signoff_M1.rst` |
+| M2 | `d48c087` | both mends: tile from an empty folder, equal to C4 in all 26 files, SIGNOFF PASS with the release bars; top through the ECO (setup +55.5 ps), touch-up not ended at the landing | `runs/mend_M2.rst` |
 
-The RTL change of `31ddfaa` touches the top only (`rtl/top/bfe_apb_regs.v`).
+The RTL changes of `31ddfaa` and `d48c087` touch the top only.
+The locked testbench's `apb_reset` test raises twelve pairs of H_ERROR
+events during `presetn`. It failed on the RTL of `ded8497` (an H_ERROR
+reached IRQ_STATUS) and passes on `d48c087`, and a probe over the pclk
+phases found no event raised during `presetn` delivered
+(`runs/probes_s19/issue32/`).
 The locked testbench's `core_reset` test writes twelve RESYNC commands
 during `rst_n`, four of them behind a command still crossing. It failed
 on the RTL of `c0501ef` (STATUS read 01, expected 02) and passes on
@@ -103,11 +115,11 @@ coverage and the four-state reset check.
 
 What remains for the release is one `make signoff FLOW_THREADS=8
 SIGNOFF_FLAGS=--release` from an empty `build/` at the commit to be
-tagged. On the machine of session 15 it took 4 h 40 min. On this
-session's machine the stages ran 2.1 to 2.8 times as long, which puts a
-whole run at about 11 hours, longer than a session. The top's record
-must first be renewed on a build of that commit, since K1's setup lies
-outside the record check's band around J2's.
+tagged. On the machine of session 15 it took 4 h 40 min. On the
+machines of sessions 17 to 19 the stages ran about 2 to 3 times as long,
+which puts a whole run at about 11 hours, longer than a session. The
+top's record must first be renewed on a build of that commit, since the
+committed one is K1's.
 
 ## Release 1.0.1
 
@@ -177,8 +189,10 @@ of the repository.
 ## RTL freeze
 
 Release 1.0.1 and the runs J, J2 and C4 were built from the RTL of commit
-`c0501ef`. `main` differs from it in `rtl/top/bfe_apb_regs.v` alone since
-commit `31ddfaa` (the CORE_RESET command mend). The tile count is 12, the
+`c0501ef`. `main` differs from it in `rtl/top/bfe_apb_regs.v` since
+commit `31ddfaa` (the CORE_RESET command mend) and in `bfe_cdc.v`,
+`bfe_reset_ctrl.v` and `bfe_top.v` of `rtl/top` since commit `d48c087`
+(the IRQ event mend). The tile count is 12, the
 pass-through latency is two `clk` cycles (`doc/interface.rst` 2.5, given
 to both neighbours in `doc/integration.rst`), and the outline is the one
 derived in `doc/specification.rst` 8.2 from the measured cell areas at 52%
@@ -215,6 +229,11 @@ Closed:
   passes on it and fails without it, and `doc/top.rst` 5.1 states the rule
   once. The reset comments of the SDC and of flat timing say what
   `bfe_reset_sync` does.
+- The IRQ event mend (`d48c087`): the locked `apb_reset` test passes on
+  it and fails without it, and `doc/top.rst` 5.1 and `doc/interface.rst`
+  6.2 give the window after the release of `presetn` (10 ns).
+- The tile of `main`: SIGNOFF PASS with the release bars on M2, equal to
+  C4 in every file.
 - Crossing latencies, wait states and reset windows of the interface,
   measured by a probe over 50 pclk phases (`runs/probes_s17/issue28/`).
 
@@ -222,13 +241,15 @@ Open:
 - Release 1.1 is not made. One `make signoff SIGNOFF_FLAGS=--release`
   from an empty `build/` at the commit to be tagged remains; at this
   session's machine speed it takes about 11 hours.
-- The mend's top (K1) is not signed off, and its record
-  (`runs/signoff.csv`) still holds J2's figures: K1's flow reads setup
-  +35.1 ps at SS against J2's +84.7 ps, outside the record check's band of
-  20 ps, so `signoff run signoff/bfe_top.toml --record` must be run on the
-  build of the commit to be released before its release run. K1's tile
-  folder held only the views, so no scan flush, flat timing, GDS or DRC
-  was run on it.
+- The top of `main` (`d48c087`) is not signed off. M2's top stopped
+  in its touch-up, which after its first slew pass ran for over two and
+  a half hours without a further line (`runs/mend_M2.rst`); the cause
+  was not traced. Its final files, GDS, views, record, sign-off, scan
+  flush, flat timing and layout report remain, as do the top's mutants
+  on `d48c087`. The top's record (`runs/signoff.csv`) holds K1's
+  figures and must be renewed on the build that is signed off.
+- M1's top (`31ddfaa`) passed 27 sign-off checks before session 18
+  ended, and its verdict was not saved (`runs/signoff_M1.rst`).
 - Against C3, the top reads hold at SS and FF lower, clock-pin slew
   higher and the worst slew higher, all within their limits. Their causes
   in J2 are in `runs/probes_s16/slew_trace.rst`; C3's databases were not
@@ -260,7 +281,7 @@ Open:
   windows, as sign-off draws them.
 - The design has 2.3 times the placed cells of the specification's
   estimate of 396,000.
-- CI took 1,781 s at session 16's landing, over its aim of 20 minutes.
+- CI took 1,519 s at session 18's landing, over its aim of 20 minutes.
 
 ## Tools
 
