@@ -345,10 +345,16 @@ below, writes and events that arrive while a transfer is under way are
 collected in the source domain and sent in the next transfer.
 
 An IRQ event raised while ``presetn`` is asserted is lost, and so can be one
-raised before the second pclk edge after its release (10 ns). Every later
-event is delivered. The clk side clears its pending events for as long as
-``apb_core_rst_n`` shows ``presetn``, which ends two clk edges after the
-release. An event already in transfer when ``presetn`` is asserted is
+raised before the second pclk edge after its release (10 ns). An event is
+raised at the clk edge that accepts its beat (section 6.1 of the interface
+document). Every later event is delivered. The clk side clears its pending
+events for as long as ``apb_core_rst_n`` shows ``presetn``, which ends two
+clk edges after the release. ``bfe_h_in`` stores with each beat whether
+``apb_core_rst_n`` showed ``presetn`` when the beat was accepted, and does
+not pass the H_ERROR of such a beat to the crossing, also when the beat waits
+out an abort in the port register and is checked after the release. The
+sounding state machine takes that H_ERROR all the same. An event already in
+transfer when ``presetn`` is asserted is
 either delivered before the APB reset, which then clears IRQ_STATUS, or
 still up at the release, and then not delivered. The same holds for an
 event sent after ``apb_core_rst_n`` falls whose request the pclk side sees
@@ -402,7 +408,7 @@ engine_rst_n     core_rst_n, one edge later, or ABORT   Scheduler, broadcast, dr
 tile_rst_n[k]    core_rst_n, two edges later, or ABORT  Tile k
 apb_port_rst_n   u_apb_sync                             ``apb_pready``
 apb_rst_n        apb_port_rst_n, one edge later         APB registers, pclk crossings
-apb_core_rst_n   u_apb_core_sync, on clk                Pending IRQ events
+apb_core_rst_n   u_apb_core_sync, on clk                Pending IRQ events, H_ERROR mark of a beat
 ===============  =====================================  =========================================
 
 6.2 Sequence

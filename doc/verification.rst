@@ -249,7 +249,11 @@ Run                         Drives                           Checks             
                             after each release. Twelve       SV_RELEASE, no H_ERROR in
                             pairs of H_ERROR events (an      IRQ_STATUS after a pair raised
                             early h_last and the beat after  in reset
-                            it) raised during presetn
+                            it) raised during presetn, and
+                            24 such pairs during a presetn
+                            of 4.0 to 4.1 pclk cycles, the
+                            second beat checked after the
+                            release
 ``test=min_reset``          Three rounds of random traffic,  Recovery and the next sounding   Resets at
 (seeds 1 and 2)             then rst_n for 8 clk cycles,     exact, CFG_SYNCED back after     minimum length
                             presetn for 4 pclk cycles, or    each pass, read outcomes per

@@ -567,6 +567,43 @@
       end
       if (judged < 4) fail($sformatf("only %0d cases took both beats while presetn was asserted", judged));
     end
+
+    // the same pair with presetn at its minimum length of 4 pclk cycles, so
+    // that the beat after the early h_last, which waits out the abort, is
+    // checked after the release: its H_ERROR is lost as well
+    begin
+      int judged;
+      judged = 0;
+      for (int lead = 0; lead < 24; lead++) begin
+        logic [31:0] value;
+        int          errors_before;
+        bit          both_taken;
+        realtime     asserted_at;
+        errors_before = h_errors;
+        h_jobs.push_back(make_job(CASE_WORKLOAD, GAP_FULL, 1, 0, 0));
+        h_jobs.push_back(make_job(CASE_WORKLOAD, GAP_FULL, 1, 0, -1));
+        while (!src_paused) @(negedge clk);
+        @(posedge pclk);
+        #((0.1 + 0.033 * lead) * pclk_period);
+        presetn = 1'b0;
+        asserted_at = $realtime;
+        clk_wait(6 + lead % 6);
+        src_release = 1'b1;
+        #(asserted_at + (4.0 + 0.05 * (lead % 3)) * pclk_period - $realtime);
+        both_taken = (h_errors == errors_before + 2);
+        presetn = 1'b1;
+        pclk_wait(40);
+        apb_read(A_IRQ_STATUS, value);
+        if (both_taken) begin
+          judged++;
+          if (value[EV_H_ERROR])
+            fail($sformatf("H_ERROR of a beat taken during a presetn of 4 pclk cycles reached IRQ_STATUS (case %0d)", lead));
+        end
+        wait_jobs_done(src_jobs_done + h_jobs.size() + (src_active ? 1 : 0), 2000);
+        apb_write(A_IRQ_STATUS, 32'h7);
+      end
+      if (judged < 4) fail($sformatf("only %0d cases took both beats during a presetn of 4 pclk cycles", judged));
+    end
     wait_cfg_synced();
   endtask
 

@@ -5,6 +5,7 @@ module bfe_h_in (
   input  wire         clk,
   input  wire         port_rst_n,
   input  wire         rst_n,
+  input  wire         apb_core_rst_n,
   // H input
   input  wire         h_valid,
   output reg          h_ready,
@@ -22,6 +23,7 @@ module bfe_h_in (
   output wire         start,
   output wire         complete,
   output wire         h_error,
+  output wire         h_error_event,
   output reg  [1:0]   beat_nb,
   output reg  [2:0]   beat_sweeps,
   output reg  [15:0]  beat_threshold,
@@ -38,10 +40,12 @@ module bfe_h_in (
   // ---------------------------------------------------------------------------
   // h_valid, h_last and h_data reach nothing but these registers. The shadow
   // configuration is taken with each beat, so that the first beat of a
-  // sounding carries the configuration that was valid when it was accepted.
+  // sounding carries the configuration that was valid when it was accepted,
+  // and so is whether presetn was seen on clk (apb_core_rst_n low).
   reg  [127:0] in_data;
   reg          in_valid;
   reg          in_last;
+  reg          in_apb_reset;
   reg  [8:0]   beat_index;
   wire         open;
   wire         hold;
@@ -55,6 +59,7 @@ module bfe_h_in (
     if (!hold) begin
       in_data <= h_data;
       in_last <= h_last;
+      in_apb_reset <= ~apb_core_rst_n;
       beat_nb <= shadow_nb;
       beat_sweeps <= shadow_sweeps;
       beat_threshold <= shadow_threshold;
@@ -83,6 +88,12 @@ module bfe_h_in (
   assign start = use_beat & (beat_index == 9'd0);
   assign complete = use_beat & final_beat & in_last;
   assign h_error = use_beat & (final_beat ^ in_last);
+
+  // The H_ERROR of a beat accepted while presetn was seen on clk is an event
+  // raised during the APB reset, and is not passed to the event crossing,
+  // even when the beat is checked after the release because it waited in
+  // the port register. The sounding state machine takes h_error all the same.
+  assign h_error_event = h_error & ~in_apb_reset;
 
   // RESYNC assumes an idle source and restarts the count
   always @(posedge clk) begin

@@ -76,6 +76,7 @@ module bfe_top #(
   wire                    start;
   wire                    complete;
   wire                    h_error;
+  wire                    h_error_event;
   wire                    store_write;
   wire                    store_bank;
   wire [7:0]              store_address;
@@ -256,7 +257,7 @@ module bfe_top #(
     .resync            (resync),
     .sv_release        (sv_release),
     .report_done       (report_done),
-    .h_error           (h_error),
+    .h_error           (h_error_event),
     .overrun           (overrun),
     .drop              (drop),
     .busy              (sounding_busy),
@@ -302,6 +303,7 @@ module bfe_top #(
     .clk              (clk),
     .port_rst_n       (core_port_rst_n),
     .rst_n            (core_rst_n),
+    .apb_core_rst_n   (apb_core_rst_n),
     .h_valid          (h_valid),
     .h_ready          (h_ready),
     .h_data           (h_data),
@@ -317,6 +319,7 @@ module bfe_top #(
     .start            (start),
     .complete         (complete),
     .h_error          (h_error),
+    .h_error_event    (h_error_event),
     .beat_nb          (beat_nb),
     .beat_sweeps      (beat_sweeps),
     .beat_threshold   (beat_threshold),
