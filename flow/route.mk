@@ -35,11 +35,22 @@ tile-eco: tile-drt
 	    sh -c 'env FLOW_LEVEL=bfe_tile FLOW_STAGE=7_drt $(OPENROAD) -log $(TILE)/7_extract.log flow/scripts/extract.tcl && \
 	        env FLOW_LEVEL=bfe_tile $(OPENROAD) -log $(TILE)/7_eco.log flow/scripts/eco.tcl'
 
+# The touch-up routes its changes and, while pins over the slew limit remain
+# (7_touchup.slew), runs up to two slew passes, each in a session of its own
+# on the database that the last session wrote. In build M2 the top's second
+# slew round, run in the session that had routed, placed fillers and
+# extracted, had not returned after 2 h 40 min (remove_fillers or the
+# incremental global route after it); in a new session on the database that
+# the hung session had written, the same commands took 63 s and 23 s.
 tile-touchup: tile-eco
 	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
 	$(STAGE) $(TILE)/7_touchup.stamp $(TILE)/7_touchup.odb \
 	    $(TILE)/7_eco.odb $(TILE)/7_eco.spef $(TILE_SDC) $(SETUP) $(CORNERS) flow/bfe_tile/settings.tcl flow/scripts/port_hold.tcl flow/scripts/touchup.tcl -- \
-	    env FLOW_LEVEL=bfe_tile $(OPENROAD) -log $(TILE)/7_touchup.log flow/scripts/touchup.tcl
+	    sh -c 'env FLOW_LEVEL=bfe_tile $(OPENROAD) -log $(TILE)/7_touchup.log flow/scripts/touchup.tcl && \
+	        for pass in 1 2; do \
+	            test -f $(TILE)/7_touchup.slew || exit 0; \
+	            env FLOW_LEVEL=bfe_tile FLOW_TOUCHUP_PASS=$$pass $(OPENROAD) -log $(TILE)/7_touchup_pass$$pass.log flow/scripts/touchup.tcl || exit 1; \
+	        done'
 
 tile-final: tile-touchup
 	@STAGE_SETTINGS="$(VERSIONS)" \
@@ -98,7 +109,11 @@ top-touchup: top-eco
 	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
 	$(STAGE) $(TOP)/7_touchup.stamp $(TOP)/7_touchup.odb \
 	    $(TOP)/7_eco.odb $(TOP)/7_eco.spef $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) flow/bfe_top/settings.tcl flow/scripts/port_hold.tcl flow/scripts/touchup.tcl -- \
-	    env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/7_touchup.log flow/scripts/touchup.tcl
+	    sh -c 'env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/7_touchup.log flow/scripts/touchup.tcl && \
+	        for pass in 1 2; do \
+	            test -f $(TOP)/7_touchup.slew || exit 0; \
+	            env FLOW_LEVEL=bfe_top FLOW_TOUCHUP_PASS=$$pass $(OPENROAD) -log $(TOP)/7_touchup_pass$$pass.log flow/scripts/touchup.tcl || exit 1; \
+	        done'
 
 top-final: top-touchup
 	@STAGE_SETTINGS="$(VERSIONS)" \

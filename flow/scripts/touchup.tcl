@@ -6,11 +6,26 @@
 # It times SS, TT and FF, the corners at which sign-off judges the level.
 # Only the nets of new and resized cells are routed again, so that every
 # other net keeps the wires that were extracted.
+#
+# With FLOW_TOUCHUP_PASS set (1 or 2), the session is a slew pass after
+# routing instead: it reads 7_touchup.odb with 7_touchup.spef, makes the
+# drivers over the search limit stronger and routes their nets again.
+# The touch-up stage in flow/route.mk runs each pass in a session of its
+# own (the reason is given there). A session that leaves pins over the slew limit writes their names
+# to 7_touchup.slew, which asks for the next pass; the second pass asks for
+# none.
 
 source flow/scripts/setup.tcl
 source flow/scripts/corners.tcl
 source flow/scripts/port_hold.tcl
-read_db $build/7_eco.odb
+set pass 0
+set from 7_eco
+if {[info exists ::env(FLOW_TOUCHUP_PASS)]} {
+    set pass $::env(FLOW_TOUCHUP_PASS)
+    set from 7_touchup
+}
+file delete $build/7_touchup.slew
+read_db $build/$from.odb
 set corners {SS TT FF}
 read_corners $corners
 if {$level eq "bfe_top"} {
@@ -23,7 +38,7 @@ read_sdc constraints/$level.flow.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach corner $corners {
-    read_spef -corner $corner $build/7_eco.spef
+    read_spef -corner $corner $build/$from.spef
 }
 
 proc worst_of {side} {
@@ -49,10 +64,12 @@ foreach inst [$block getInsts] {
 # extracted parasitics. Slew is not repaired with buffers here: a first run
 # that did so timed the new buffers' nets as ideal and ended at -69.1 ps
 # once extracted.
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -setup_margin 5.0 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
-    -max_utilization [expr {100 * $utilization_max}]
+if {$pass == 0} {
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 5.0 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+        -max_utilization [expr {100 * $utilization_max}]
+}
 # Slew misses on the extracted wires are mended by a stronger driver of
 # the same function, which keeps the net as extracted. The limit is taken
 # 15 ps tighter for the search, since a driver sized here loads its own
@@ -118,17 +135,19 @@ proc strengthen_slew_drivers {label} {
     }
     return $total
 }
-strengthen_slew_drivers "before routing"
+if {$pass == 0} {
+    strengthen_slew_drivers "before routing"
 
-# BUFx2 for hold, for the reason given in eco.tcl
-set slvt [get_lib_cells */*_ASAP7_75t_SL]
-set_dont_use $slvt
-repair_timing -hold -hold_margin 5.0 -max_utilization [expr {100 * $utilization_max}]
-unset_dont_use $slvt
+    # BUFx2 for hold, for the reason given in eco.tcl
+    set slvt [get_lib_cells */*_ASAP7_75t_SL]
+    set_dont_use $slvt
+    repair_timing -hold -hold_margin 5.0 -max_utilization [expr {100 * $utilization_max}]
+    unset_dont_use $slvt
 
-# Port inputs at each corner against the reference register that sign-off
-# takes at that corner alone (port_hold.tcl)
-mend_port_hold [lmap clock [all_clocks] {get_name $clock}] $corners 5.0 BUFx2_ASAP7_75t_L
+    # Port inputs at each corner against the reference register that sign-off
+    # takes at that corner alone (port_hold.tcl)
+    mend_port_hold [lmap clock [all_clocks] {get_name $clock}] $corners 5.0 BUFx2_ASAP7_75t_L
+}
 
 # ----------------------------------------------------------------------------
 # Legalize and route the touched nets
@@ -190,37 +209,35 @@ proc route_changes {masters} {
     }
 }
 
-proc instance_masters {} {
-    global block
-    set masters [dict create]
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    return $masters
-}
-
 define_process_corner -ext_model_index 0 X
-route_changes $masters
-
-# A net routed again beside one that was not adds coupling to it. In G the
-# driver of ld_data_q[36] was made stronger and its wire, routed again
-# along the 100 um wire of ld_data_q[31], took that wire from 300.6 to
-# 330.7 ps at its far pin. While the extraction shows a pin over the limit,
-# the drivers over the search limit are made stronger and their nets routed
-# again, at most twice.
-for {set pass 1} {$pass <= 2} {incr pass} {
-    set over [slew_violators 320.0]
-    puts "slew after routing, pass $pass: [llength $over] pins over 320 ps"
-    if {[llength $over] == 0} break
-    set masters [instance_masters]
+set routed 1
+if {$pass == 0} {
+    route_changes $masters
+} else {
+    # A net routed again beside one that was not adds coupling to it. In G
+    # the driver of ld_data_q[36] was made stronger and its wire, routed
+    # again along the 100 um wire of ld_data_q[31], took that wire from 300.6
+    # to 330.7 ps at its far pin. While the extraction shows a pin over the
+    # limit, the drivers over the search limit are made stronger and their
+    # nets routed again, in at most two passes.
     remove_fillers
     global_route -start_incremental
     if {[strengthen_slew_drivers "after routing, pass $pass"] == 0} {
         # Nothing could be made stronger: the database written and
         # extracted last stands, and sign-off reads the pins left over.
-        break
+        set routed 0
+    } else {
+        route_changes $masters
     }
-    route_changes $masters
+}
+if {$routed} {
+    set over [slew_violators 320.0]
+    puts "slew after routing, pass [expr {$pass + 1}]: [llength $over] pins over 320 ps"
+    if {[llength $over] > 0 && $pass < 2} {
+        set file [open $build/7_touchup.slew w]
+        puts $file [join $over \n]
+        close $file
+    }
 }
 puts [format "after: setup %.1f ps, hold %.1f ps" [worst_of max] [worst_of min]]
 foreach corner $corners {
