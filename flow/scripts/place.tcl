@@ -18,13 +18,23 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-source flow/scripts/${level}_regions.tcl
 if {$level eq "bfe_top"} {
     # Output ports of the top drive 10 fF beyond the pin, more than a
     # register's QN can take within the slew limit.
     buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
+} else {
+    source flow/scripts/${level}_regions.tcl
 }
 global_placement -skip_io -density $place_density -timing_driven -routability_driven
+
+# The top's pass-through regions are made only now. Their registers are
+# moved to their pins after global placement in any case, and as regions of
+# their own in it they converge near iteration 220, where the HPWL rises by
+# 13%. On the netlist of ad3cbec that tripped the placer's divergence check,
+# which went back to a snapshot at an overflow of 0.245.
+if {$level eq "bfe_top"} {
+    source flow/scripts/${level}_regions.tcl
+}
 move_port_registers
 
 # ----------------------------------------------------------------------------
