@@ -67,6 +67,39 @@ foreach inst [$block getInsts] {
 if {$pass == 0} {
     remove_fillers
     global_route -start_incremental
+}
+
+# Input ports of the top that reach logic get a buffer by their pin. Hold
+# buffers stood there before the ECO's recovery, which in N took out those
+# of rpt_ready, and sign-off wants a buffer between every port and logic.
+if {$pass == 0 && $level eq "bfe_top"} {
+    set core [$block getCoreArea]
+    set input_buffers 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set logic 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$master isBlock] && ![regexp {^(BUF|INV|HB|SDF|DFF|ICG|DLL)} [$master getName]]} {
+                set logic 1
+            }
+        }
+        if {!$logic} continue
+        set box [$bterm getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name port_buffer_in_$input_buffers -net_name port_net_in_$input_buffers
+        puts "input port buffer on [$bterm getName]"
+        incr input_buffers
+    }
+    puts "input port buffers inserted: $input_buffers"
+}
+
+if {$pass == 0} {
     repair_timing -setup -setup_margin 5.0 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
         -max_utilization [expr {100 * $utilization_max}]
 }
