@@ -105,6 +105,9 @@ M1     tile    release signoff run   72,687  53.5%  +13.3        0             +
 M1     top     signoff run, no end   --      --     --           --            --         --    n/r  --         signoff_M1.rst
 M2     tile    release signoff run   72,687  53.5%  +13.3        0             +9.5       0     0    8,189      mend_M2.rst
 M2     top     ECO (touch-up open)   --      --     +55.5        0             -1.9       0     n/r  --         mend_M2.rst
+N0     top     final, six checks     --      --     +39.1        0             +9.0       0     n/r  3,408      mend_N.rst
+N      tile    release signoff run   72,687  53.5%  +13.3        0             +9.5       0     0    8,189      mend_N.rst
+N      top     final, flow report    --      --     +32.3        0             +9.0       0     n/r  --         mend_N.rst
 =====  ======  ====================  ======  =====  ===========  ============  =========  ====  ===  =========  ===============================
 
 The RTL changed between runs (the tile between T3 and T7, the top before
@@ -122,13 +125,16 @@ release 1.0.1's tile views.
 2 Current state
 ===============
 
-M2 (``mend_M2.rst``) is the layout of commit ``d48c087``, which adds the
-IRQ event mend to the CORE_RESET command mend. Its tile, built from an
-empty folder, equals J, C4 and M1 in every file and passed sign-off with
-the release bars. Its top reached the ECO (setup +55.5 ps, hold -1.9 ps
-before the touch-up's hold repair), and its touch-up had not ended when
-the session landed. M1 (``signoff_M1.rst``), the build of ``31ddfaa``,
-has a signed-off tile and a top whose verdict was lost with the machine.
+N (``mend_N.rst``) is the layout of all three reset mends: M2's tile and
+the top of ``10e1a9a`` on the RTL of ``ad3cbec``, at ``FLOW_THREADS=12``.
+Its tile passed sign-off again with the release bars at the new top RTL.
+N0 is its first touch-up, on which six top checks ran and
+``electrical`` failed on an unbuffered ``rpt_ready``. N is the touch-up
+run again with an input port buffer (setup +32.3 ps in the flow), which
+has no sign-off verdict yet. M2 (``mend_M2.rst``), the layout of
+``d48c087``, has a signed-off tile and a top that stopped in its
+touch-up. M1 (``signoff_M1.rst``), the build of ``31ddfaa``, has a
+signed-off tile and a top whose verdict was lost with the machine.
 
 R5, T26 and K1 (``mend_K1.rst``) are the runs of commit ``31ddfaa``,
 the CORE_RESET command mend. The release run R5 was stopped after the

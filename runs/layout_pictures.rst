@@ -11,7 +11,7 @@ Unit pictures of the routed levels
 
 ``bfe_tile_units.png`` shows the routed tile of candidate J of release
 1.1 (``candidate_J_s15.rst``), and ``bfe_top_units.png`` the routed top of
-build M1 (``signoff_M1.rst``), each with its placed cells coloured by
+build N (``mend_N.rst``), each with its placed cells coloured by
 unit. Both are drawn by ``scripts/unit_picture.py`` through
 ``make pictures`` (``scripts/pictures.mk``), which reads the DEF that the
 final stage writes beside its database. The script reads the DEF and the
@@ -19,11 +19,16 @@ LEF sizes of the cells and macros, and renders with the klayout module of
 ``$PYTHON_EXE``. Each level takes about 5 s on one thread, and a second run
 gave byte-identical files.
 
-The top's picture was drawn from M1's final DEF (K1's, written
-2026-12-28 23:50 UTC) by ``make pictures`` in M1's clone on 2026-12-29
-(55 s for both levels). Its legend gives M1's counts (6,923 hold and
-repair buffers and 1,057 clock tree buffers). M1's tile equals J's in
-every file, so the tile's picture was kept.
+The top's picture was drawn from N's final DEF (written 2026-12-30 06:59
+UTC) by ``scripts/unit_picture.py`` with the arguments of ``make
+pictures``, run by hand in N's clone on 2026-12-30, since that folder's
+tile stamps are keyed to an earlier commit and make would have rebuilt
+the tile. Its legend gives N's counts (6,302 hold and repair buffers and
+1,085 clock tree buffers). M1's picture, now replaced, gave 6,923 and
+1,057. The input port buffer of ``rpt_ready`` (``port_buffer_in_0``)
+is drawn as the one cell of "top registers", since the script does not
+know that name. N's tile equals J's in every file, so the tile's picture
+was kept.
 
 The tile's picture was drawn from J's final DEF by ``make pictures`` in
 J's clone on 2026-12-28 (about 00:00 UTC); its legend gives J's counts
