@@ -156,17 +156,23 @@ passed (``signoff/bfe_tile_N.txt``)::
 
     SIGNOFF PASS bfe_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
 
+On N's final databases (after ``766647d``) sign-off ran placement and
+slack with ``--record``, and electrical, levels and equiv
+(``signoff/bfe_top_N_record.txt``, ``signoff/bfe_top_N_checks.txt``). All
+passed: setup +22.4 ps on the ``rpt_ready`` budget, hold +9.0 ps, cell
+area 3,407.7 um2, 13 of 13 electrical items, and the tile's new report
+accepted by ``levels``. The record in ``runs/signoff.csv`` holds these
+figures.
+
 The scan flush through both levels passed on the first touch-up's
-databases (``scan_shift_top: PASS``).
+databases (``scan_shift_top: PASS``), and again on N's (build 647 s, run
+921 s, ``scan_shift_top: PASS``).
 
 5 Not done
 ==========
 
 - N's top has no sign-off run with the release bars, so the issues of
-  the three mends stay open. The record, the ``electrical`` and
-  ``levels`` checks and the scan flush were not run again on the second
-  touch-up's database before the session landed unless the README says
-  so.
+  the three mends stay open.
 - No flat timing, top layout report or register-file report ran on N.
   Flat timing at SS and FF in the functional mode was started on the
   first touch-up's databases and stopped once the touch-up had to run

@@ -9,7 +9,7 @@ values over APB. A 289-bit soft-bit bus passes through in two register stages.
 The block is built in ASAP7 at 1.0 GHz, with OpenROAD-flow-scripts for
 synthesis and the project's own Tcl stages after it.
 
-![Routed top level of build M1 (the top of commit 31ddfaa) with its units, SRAMs and clock trunk](runs/bfe_top_units.png)
+![Routed top level of build N (the top of commit 10e1a9a) with its units, SRAMs and clock trunk](runs/bfe_top_units.png)
 
 ## Status
 
@@ -23,15 +23,17 @@ that of commit `c0501ef`. `doc/integration.rst` gives this build's
 figures, and its section 5 the reset synchronizers of `main`.
 
 The branch `main` is **not signed off**. It holds release 1.1 in work,
-the recovery of hold buffers in the flow, and two RTL changes at the top
-since `c0501ef`: a command written while STATUS.CORE_RESET reads 1 is
-dropped on the pclk side (commit `31ddfaa`), and IRQ events are no
-longer collected while `presetn` is seen on `clk` (commit `d48c087`),
-both in `doc/top.rst` 5.1. The tile's RTL and flow did not change. Build
-M2 of `d48c087` (`runs/mend_M2.rst`) gave a tile equal to C4's in every
-file, which passed sign-off with the release bars. Its top reached the
-ECO, and its touch-up had not ended when session 19 landed, so the top
-of `main` has no final files, GDS or sign-off. The flow of 1.1 on the
+the recovery of hold buffers in the flow, and three RTL changes at the
+top since `c0501ef`, all stated in `doc/top.rst` 5.1: a command written
+while STATUS.CORE_RESET reads 1 is dropped on the pclk side (commit
+`31ddfaa`), IRQ events are not collected while `presetn` is seen on
+`clk` (commit `d48c087`), and the H_ERROR of a beat accepted while
+`presetn` is seen on `clk` is not passed to the event crossing, also
+when the beat waits out an abort (commit `ad3cbec`). The tile's RTL did
+not change. Build N (`runs/mend_N.rst`) is M2's tile, equal to C4's in
+every file and signed off with the release bars, and the top of
+`10e1a9a` (RTL of `ad3cbec`), routed to GDS and views with no router
+violation. N's top has no sign-off verdict yet. The flow of 1.1 on the
 RTL of `c0501ef` passed sign-off with the release bars at both levels,
 in two runs on two folders (tile in release run C4 at `80aedd7`, top on
 build J2).
@@ -39,43 +41,45 @@ build J2).
 ## Targets and results
 
 The table gives the targets, release 1.0.1 (run C3, signed off) and
-`main`. For `main` the tile figures are M2's and C4's, which are equal
-(`runs/signoff/bfe_tile_M2.txt`, SIGNOFF PASS with the release bars).
-The top's figures are K1's, the top of `31ddfaa` before the IRQ event
-mend, from the flow's final timing report; sign-off did not give K1 a
-verdict, and M2's top has not ended its flow. Sign-off's
-lines of C3 are in `runs/signoff/bfe_tile_C3.txt` and
-`runs/signoff/bfe_top_C3.txt`, the flat timing sessions in
-`runs/signoff/flat_*_C3.txt`, and every run is recorded in
-`runs/README.rst`.
+`main` on build N (`runs/mend_N.rst`), from sign-off runs with
+`--only` and without the release bars where the top is concerned. The tile figures are N's sign-off
+of M2's tile at the new top RTL (`runs/signoff/bfe_tile_N.txt`, SIGNOFF
+PASS with the release bars), equal to M2's and C4's. The top's figures
+marked N0 come from sign-off checks without the release bars on N's first
+touch-up (`runs/signoff/bfe_top_N_first_touchup.txt`), before the
+input port buffer on `rpt_ready`; those marked "N flow" are the flow's own
+final report of N. Sign-off's lines of C3 are in
+`runs/signoff/bfe_tile_C3.txt` and `runs/signoff/bfe_top_C3.txt`, the flat
+timing sessions in `runs/signoff/flat_*_C3.txt`, and every run is
+recorded in `runs/README.rst`.
 
-| Target | Specification | Release 1.0.1 (C3) | `main` (M2 tile, K1 top) | Source |
+| Target | Specification | Release 1.0.1 (C3) | `main` (N) | Source |
 |---|---|---|---|---|
 | Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, release bars) | **SIGNOFF PASS** (29 checks, release bars) | `signoff run signoff/bfe_tile.toml --release` |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (31 checks, release bars) | not run on K1 | `signoff run signoff/bfe_top.toml --release` |
-| Report time, sweep limit 4 | at most 14,000 cycles, on the final netlist | 8,094 cycles on the RTL and on both final netlists | 8,094 cycles on the RTL of `31ddfaa` | bench and gatesim `test=workload`, FIGURE report_cycles |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (31 checks, release bars) | not run on N; N0 failed `electrical` (`rpt_ready` unbuffered), since mended | `signoff run signoff/bfe_top.toml --release` |
+| Report time, sweep limit 4 | at most 14,000 cycles, on the final netlist | 8,094 cycles on the RTL and on both final netlists | 8,094 cycles on the RTL of `ad3cbec` | bench and gatesim `test=workload`, FIGURE report_cycles |
 | Cycles per tone per tile | about 1,300 | 839 | 839 | bench FIGURE tone_cycles |
-| Setup at 1.0 GHz | met at SS, 5% OCV, 30 ps | tile +3.6 ps, top +60.1 ps | tile +13.3 ps, top +35.1 ps (K1 flow) | `signoff` slack |
-| Hold | met at SS, TT and FF | tile +10.2/+7.8/+3.5 ps, top +8.8/+7.5/+6.7 ps | tile +25.2/+15.3/+9.5 ps, top +10.0/+8.9/+6.0 ps (K1 flow) | `signoff` slack |
-| Top port-register skew | 5% of the period | 44.8/32.0/24.0 ps at SS/TT/FF (limit 50 ps) | not run on K1 | `signoff` clocks |
-| Clock-pin slew | 60 ps at TT | tile 48.7 ps, top 47.1 ps | tile 49.1 ps, top not run on K1 | `signoff` clocks |
-| Slew | 320 ps (Liberty) | tile 312.1 ps, top 314.8 ps at SS | tile 303.2 ps, top not run on K1 | `signoff` electrical |
+| Setup at 1.0 GHz | met at SS, 5% OCV, 30 ps | tile +3.6 ps, top +60.1 ps | tile +13.3 ps, top +22.4 ps (N) | `signoff` slack |
+| Hold | met at SS, TT and FF | tile +10.2/+7.8/+3.5 ps, top +8.8/+7.5/+6.7 ps | tile +25.2/+15.3/+9.5 ps, top +19.5/+16.5/+9.0 ps (N flow), +9.0 ps worst (N0) | `signoff` slack |
+| Top port-register skew | 5% of the period | 44.8/32.0/24.0 ps at SS/TT/FF (limit 50 ps) | 41.3/29.3/26.2 ps (N0) | `signoff` clocks |
+| Clock-pin slew | 60 ps at TT | tile 48.7 ps, top 47.1 ps | tile 49.1 ps, top 41.9 ps (N0) | `signoff` clocks |
+| Slew | 320 ps (Liberty) | tile 312.1 ps, top 314.8 ps at SS | tile 303.2 ps, top 304.6 ps at SS (N0) | `signoff` electrical |
 | Static drop | 1% tile, 2% top, of 3% a rail | tile 0.186%, top 1.456% | tile 0.226%, top not run | `signoff` ir |
 | DRC, LVS, routing | clean | pass (ASAP7: layout traced to cell pins) | tile pass, top not run | `signoff` drc, lvs, routing |
 | Power | reported | top 165.1 mW with the tiles, tile 10.38 mW (TT, workload; SRAMs estimated) | tile 10.40 mW, top not run | `signoff` power |
-| Hold cells | 1.1: at most 1,096 a tile, 3,908 top | 2,193 a tile, 7,817 top | 432 a tile, top not counted on K1 | `make hold-account` |
-| Flat timing | met at SS and FF, both modes | pass: setup +5.2 ps and hold +8.8 ps at SS, hold +6.7 ps at FF (func); shift setup +320.2/+544.6 ps, hold as func | not run on K1 | `make flat-timing` |
+| Hold cells | 1.1: at most 1,096 a tile, 3,908 top | 2,193 a tile, 7,817 top | 432 a tile, top not counted on N | `make hold-account` |
+| Flat timing | met at SS and FF, both modes | pass: setup +5.2 ps and hold +8.8 ps at SS, hold +6.7 ps at FF (func); shift setup +320.2/+544.6 ps, hold as func | not run on N | `make flat-timing` |
 | Register file | share and slack reported | 29.8% of tile cell area; read +75.4 ps, write +7.5 ps at SS alone; +77.0 and +9.1 ps at worst in the 12 instances (flat run on P16 with T25) | 30.0%; read +48.6 ps, write +14.4 ps at SS alone (C4) | `make report-regfile`, `runs/regfile_tiles_s9.rst` |
 | Tile count | 12 to 16 | 12 | 12 | `doc/specification.rst` 8.1 |
-| Placed cells | about 396,000 | 74,522 a tile and 25,410 at the top, 919,674 in total (2.3 times the estimate) | 72,687 a tile, top not counted on K1 | `signoff` figures |
-| Cell area | 1.1 goals: tile 8,237 um2, top 3,567 um2 | tile 8,317.2 um2, top 3,851.8 um2 | tile 8,189.0 um2, top not read on K1 | `signoff` goals |
+| Placed cells | about 396,000 | 74,522 a tile and 25,410 at the top, 919,674 in total (2.3 times the estimate) | 72,687 a tile, top not counted on N | `signoff` figures |
+| Cell area | 1.1 goals: tile 8,237 um2, top 3,567 um2 | tile 8,317.2 um2, top 3,851.8 um2 | tile 8,189.0 um2, top 3,407.6 um2 (N0) | `signoff` goals |
 | Outline | 1.1:1, 52% top, 50% tile | 654.912 x 596.160 um, tile 146.880 x 108.540 um | same | `doc/specification.rst` 8.2 |
 | Channels between tiles | at most 12 um | 9.94 to 10.37 um | same | `make report-layout` |
 | Tile utilization, SLVT | 50% at start, at most 25% SLVT | 54.4% routed, 1.9% SLVT | 53.5% routed | `make report-layout` |
-| Coverage | 90% lines and branches | 100% and 99.7% at both levels | 100% lines at the top on `31ddfaa` and 99.7% branches | `signoff` coverage |
-| Mutants | 85% and 70% | top 96.7% and 85%, tile 93.3% and 95% (survivors in `doc/verification.rst` 5) | not run on `31ddfaa` | `signoff` mutants |
-| Four-state reset | no unknown control output | pass | pass on the RTL of `31ddfaa` | `make xcheck` |
-| Scan shift | every chain flushes | 5 chains through all 12 tiles, pass on the final databases | not run on K1 | `make scan-shift-top` |
+| Coverage | 90% lines and branches | 100% and 99.7% at both levels | 100% lines at the top on `ad3cbec` and 99.7% branches | `signoff` coverage |
+| Mutants | 85% and 70% | top 96.7% and 85%, tile 93.3% and 95% (survivors in `doc/verification.rst` 5) | top 96.7% and 85% on `ad3cbec`, the same four survivors | `signoff` mutants |
+| Four-state reset | no unknown control output | pass | pass on the RTL of `ad3cbec` | `make xcheck` |
+| Scan shift | every chain flushes | 5 chains through all 12 tiles, pass on the final databases | pass on N0 and on N | `make scan-shift-top` |
 | CI | within 20 minutes | **1,781 s** at session 16's landing (over the aim), in a fresh clone with an empty HOME | | `.ci/run`, run by the landing |
 
 ## Release 1.1 in work
@@ -100,13 +104,17 @@ the causes, fixes, trials and a table against C3).
 | K1 | `31ddfaa` | top of the mend on the committed tile views: routed, no DRC violation at the router, flow setup +35.1 ps and hold +10.0/+8.9/+6.0 ps at SS/TT/FF; LEF equal to J2's, Liberty views differ and are committed | `runs/mend_K1.rst` |
 | M1 | `31ddfaa` | R5's tile and K1's top in one folder: tile SIGNOFF PASS with the release bars; the top's sign-off had passed 27 checks when session 18 ended, and its verdict was lost with the machine | `runs/signoff_M1.rst` |
 | M2 | `d48c087` | both mends: tile from an empty folder, equal to C4 in all 26 files, SIGNOFF PASS with the release bars; top through the ECO (setup +55.5 ps), touch-up not ended at the landing | `runs/mend_M2.rst` |
+| N | `10e1a9a` | M2's tile and the top of all three mends at `FLOW_THREADS=12`: routed with no violation; tile SIGNOFF PASS again with the release bars; N0 (first touch-up) failed sign-off's `electrical` on an unbuffered `rpt_ready`; N, with an input port buffer, passed placement, slack (setup +22.4 ps, hold +9.0 ps), electrical, levels and equiv, record renewed; no full top sign-off | `runs/mend_N.rst` |
 
-The RTL changes of `31ddfaa` and `d48c087` touch the top only.
+The RTL changes of `31ddfaa`, `d48c087` and `ad3cbec` touch the top only.
 The locked testbench's `apb_reset` test raises twelve pairs of H_ERROR
-events during `presetn`. It failed on the RTL of `ded8497` (an H_ERROR
-reached IRQ_STATUS) and passes on `d48c087`, and a probe over the pclk
-phases found no event raised during `presetn` delivered
-(`runs/probes_s19/issue32/`).
+events during `presetn`, and 24 pairs during a `presetn` of 4 pclk
+cycles whose second beat waits out an abort and is checked after the
+release. The first set failed on the RTL of `ded8497` and the second on
+`d48c087`, and both pass on `ad3cbec`. A probe with real beats found no
+H_ERROR of a beat accepted during `presetn` delivered on `ad3cbec`, and
+every H_ERROR of beats accepted from 19.1 ns after the release delivered
+(`runs/probes_s20/issue35/`).
 The locked testbench's `core_reset` test writes twelve RESYNC commands
 during `rst_n`, four of them behind a command still crossing. It failed
 on the RTL of `c0501ef` (STATUS read 01, expected 02) and passes on
@@ -116,10 +124,8 @@ coverage and the four-state reset check.
 What remains for the release is one `make signoff FLOW_THREADS=8
 SIGNOFF_FLAGS=--release` from an empty `build/` at the commit to be
 tagged. On the machine of session 15 it took 4 h 40 min. On the
-machines of sessions 17 to 19 the stages ran about 2 to 3 times as long,
-which puts a whole run at about 11 hours, longer than a session. The
-top's record must first be renewed on a build of that commit, since the
-committed one is K1's.
+machines of sessions 17 to 20 the stages ran about 2 to 3 times as long,
+which puts a whole run at about 11 hours, longer than a session.
 
 ## Release 1.0.1
 
@@ -181,7 +187,7 @@ top repeats (`runs/top_repeatability_s10.rst`).
 level the GDS, final netlist, DEF, SPEF, LEF, Liberty at SS, TT and FF, the
 SDC of the functional and the scan shift mode written resolved, and the
 pin list, named with their checksums in `build/handoff/MANIFEST`. The LEF
-and Liberty views of `main` are committed in `views/` (the tile's from J and C4, the top's from K1), and
+and Liberty views of `main` are committed in `views/` (the tile's from J and C4, the top's from N), and
 the pin lists in `doc/pins/`. The notes for chip integration are in
 `doc/integration.rst`, with C3's figures. GDS, netlists and SPEF stay out
 of the repository.
@@ -192,7 +198,8 @@ Release 1.0.1 and the runs J, J2 and C4 were built from the RTL of commit
 `c0501ef`. `main` differs from it in `rtl/top/bfe_apb_regs.v` since
 commit `31ddfaa` (the CORE_RESET command mend) and in `bfe_cdc.v`,
 `bfe_reset_ctrl.v` and `bfe_top.v` of `rtl/top` since commit `d48c087`
-(the IRQ event mend). The tile count is 12, the
+(the IRQ event mend), and in `bfe_h_in.v` and `bfe_top.v` since commit
+`ad3cbec` (the H_ERROR mark of a beat). The tile count is 12, the
 pass-through latency is two `clk` cycles (`doc/interface.rst` 2.5, given
 to both neighbours in `doc/integration.rst`), and the outline is the one
 derived in `doc/specification.rst` 8.2 from the measured cell areas at 52%
@@ -232,6 +239,11 @@ Closed:
 - The IRQ event mend (`d48c087`): the locked `apb_reset` test passes on
   it and fails without it, and `doc/top.rst` 5.1 and `doc/interface.rst`
   6.2 give the window after the release of `presetn` (10 ns).
+- The H_ERROR mark of a beat (`ad3cbec`): the locked `apb_reset` test's
+  pairs in a `presetn` of 4 pclk cycles pass on it and fail without it,
+  and `doc/top.rst` 5.1 states the mechanism. The top's mutants on it
+  pass with the same four survivors as C3
+  (`runs/signoff/bfe_top_mutants_s20.txt`).
 - The tile of `main`: SIGNOFF PASS with the release bars on M2, equal to
   C4 in every file.
 - Crossing latencies, wait states and reset windows of the interface,
@@ -241,13 +253,27 @@ Open:
 - Release 1.1 is not made. One `make signoff SIGNOFF_FLAGS=--release`
   from an empty `build/` at the commit to be tagged remains; at this
   session's machine speed it takes about 11 hours.
-- The top of `main` (`d48c087`) is not signed off. M2's top stopped
-  in its touch-up, which after its first slew pass ran for over two and
-  a half hours without a further line (`runs/mend_M2.rst`); the cause
-  was not traced. Its final files, GDS, views, record, sign-off, scan
-  flush, flat timing and layout report remain, as do the top's mutants
-  on `d48c087`. The top's record (`runs/signoff.csv`) holds K1's
-  figures and must be renewed on the build that is signed off.
+- The top of `main` is not signed off. N's top (`runs/mend_N.rst`)
+  reached GDS and views, its record was renewed (setup +22.4 ps, hold
+  +9.0 ps), and placement, slack, electrical, levels and equiv passed on
+  it. Its full sign-off with the release bars, flat timing and the top's
+  layout report remain, and the issues of the three mends stay open
+  until then. The record's wire length and synthesis cell count are
+  K1's, since `--only` renews the checks' own figures only.
+- N's top ran at `FLOW_THREADS=12` and the tile at 8, so
+  `make signoff FLOW_THREADS=8` would build another top. N's folder also
+  holds the tile of M2, built before `place.tcl` and `touchup.tcl`
+  changed at `cdc40a5` and `7ec1719`. Neither change alters a command that
+  the tile runs, but the tile was not rebuilt at those commits to show
+  it byte for byte.
+- M2's top stopped in its second slew round of the touch-up for 2 h
+  40 min. Each slew pass now runs in a session of its own; the command
+  that held M2's session was not found, since the same steps in new
+  sessions took about a minute. N needed no slew pass, so a pass after
+  routing has run only on M2's database with nothing to strengthen.
+- The probe's second case (a beat after one that ended the drop state
+  during an abort) kept IRQ_STATUS clear on `d48c087` as well, so it does
+  not show that fault at IRQ_STATUS (`runs/probes_s20/issue35/`).
 - M1's top (`31ddfaa`) passed 27 sign-off checks before session 18
   ended, and its verdict was not saved (`runs/signoff_M1.rst`).
 - Against C3, the top reads hold at SS and FF lower, clock-pin slew
@@ -281,7 +307,7 @@ Open:
   windows, as sign-off draws them.
 - The design has 2.3 times the placed cells of the specification's
   estimate of 396,000.
-- CI took 1,519 s at session 18's landing, over its aim of 20 minutes.
+- CI took 2,041 s at session 19's landing, over its aim of 20 minutes.
 
 ## Tools
 
@@ -312,5 +338,5 @@ Icarus Verilog and Python 3 with NumPy.
 
 `build/` holds every result and is rebuilt from the committed files. A stage is
 redone only when the content of its inputs changes. Runs repeat exactly at a
-fixed `FLOW_THREADS` (8 for every recorded run): `scripts/stage_checksums.sh`
+fixed `FLOW_THREADS` (8 for every recorded run but N's top, which ran at 12): `scripts/stage_checksums.sh`
 compares two build folders file by file.
