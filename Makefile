@@ -69,9 +69,10 @@ ci: test mutants early check-floorplan scan-shift
 # the tile is built, beside the top's flow; the top's sign-off and the
 # project's own reports run side by side once the top is built. Every check
 # runs even after one has failed, and the target fails if any did. Thread
-# counts are pinned: 8 for the flow (FLOW_THREADS), 6 for the tile's sign-off
-# beside it, 8 for the top's sign-off beside the reports. SIGNOFF_FLAGS=--release
-# applies the release bars to both levels' runs.
+# counts are pinned: 8 for the tile's flow (FLOW_THREADS), 12 for the top's
+# (TOP_THREADS), 6 for the tile's sign-off beside the top's flow, 8 for the
+# top's sign-off beside the reports. SIGNOFF_FLAGS=--release applies the
+# release bars to both levels' runs.
 SIGNOFF_TILE_JOBS ?= 6
 SIGNOFF_TOP_JOBS  ?= 8
 SIGNOFF_FLAGS     ?=

@@ -7,6 +7,9 @@
 # Recipes run from the repository root.
 
 FLOW_THREADS  ?= 8
+# The top's stages run at 12 threads. A run repeats exactly only at the same
+# thread count, and the top of the three reset mends (build N) was made at 12.
+TOP_THREADS   ?= 12
 FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 export FLOW_THREADS FLOW_DONT_USE
 
@@ -15,6 +18,7 @@ export QT_QPA_PLATFORM ?= offscreen
 
 STAGE    = flow/scripts/stage.sh
 OPENROAD = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+TOP_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 VERSIONS = $(shell yosys -V 2>/dev/null | head -1) $(shell openroad -version 2>/dev/null | head -1)
 
 TILE = build/bfe_tile
@@ -92,35 +96,35 @@ tile-abstract: tile-place
 # tile's abstract.
 top-synth:
 	@mkdir -p $(TOP)
-	@STAGE_SETTINGS="$(FLOW_THREADS) $(FLOW_DONT_USE) $(VERSIONS)" \
+	@STAGE_SETTINGS="$(TOP_THREADS) $(FLOW_DONT_USE) $(VERSIONS)" \
 	$(STAGE) $(TOP)/1_synth.stamp $(TOP)/1_synth.v \
 	    $(TOP_RTL) $(TOP_SDC) flow/bfe_top/config.mk flow/bfe_top/canonicalize.tcl flow/scripts/synth.sh -- \
-	    flow/scripts/synth.sh bfe_top RESULTS/1_2_yosys.v
+	    env FLOW_THREADS=$(TOP_THREADS) flow/scripts/synth.sh bfe_top RESULTS/1_2_yosys.v
 
 top-floorplan: top-synth tile-views
 	@STAGE_SETTINGS="$(VERSIONS)" \
 	$(STAGE) $(TOP)/2_floorplan.stamp $(TOP)/2_floorplan.odb \
 	    $(TOP)/1_synth.v $(TILE_VIEWS) $(TOP_SDC) $(SETUP) flow/bfe_top/settings.tcl flow/scripts/top_floorplan.tcl -- \
-	    env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/2_floorplan.log flow/scripts/top_floorplan.tcl
+	    env FLOW_LEVEL=bfe_top $(TOP_OPENROAD) -log $(TOP)/2_floorplan.log flow/scripts/top_floorplan.tcl
 
 top-pdn: top-floorplan
 	@STAGE_SETTINGS="$(VERSIONS)" \
 	$(STAGE) $(TOP)/3_pdn.stamp $(TOP)/3_pdn.odb \
 	    $(TOP)/2_floorplan.odb $(SETUP) flow/bfe_top/settings.tcl flow/scripts/top_pdn.tcl -- \
-	    env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/3_pdn.log flow/scripts/top_pdn.tcl
+	    env FLOW_LEVEL=bfe_top $(TOP_OPENROAD) -log $(TOP)/3_pdn.log flow/scripts/top_pdn.tcl
 
 top-scan: top-pdn
 	@STAGE_SETTINGS="$(VERSIONS)" \
 	$(STAGE) $(TOP)/3_scan.stamp $(TOP)/3_scan.odb \
 	    $(TOP)/3_pdn.odb $(SETUP) flow/bfe_top/settings.tcl flow/scripts/scan.tcl -- \
-	    env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/3_scan.log flow/scripts/scan.tcl
+	    env FLOW_LEVEL=bfe_top $(TOP_OPENROAD) -log $(TOP)/3_scan.log flow/scripts/scan.tcl
 
 top-place: top-scan
-	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
+	@STAGE_SETTINGS="$(TOP_THREADS) $(VERSIONS)" \
 	$(STAGE) $(TOP)/4_place.stamp $(TOP)/4_place.odb \
 	    $(TOP)/3_scan.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(PLACE) flow/bfe_top/settings.tcl flow/scripts/bfe_top_chains.tcl flow/scripts/bfe_top_regions.tcl flow/scripts/bfe_top_latency.tcl -- \
-	    sh -c 'env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/4_place.log flow/scripts/place.tcl && \
-	        env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/4_mirror.log flow/scripts/place_mirror.tcl'
+	    sh -c 'env FLOW_LEVEL=bfe_top $(TOP_OPENROAD) -log $(TOP)/4_place.log flow/scripts/place.tcl && \
+	        env FLOW_LEVEL=bfe_top $(TOP_OPENROAD) -log $(TOP)/4_mirror.log flow/scripts/place_mirror.tcl'
 
 # ----------------------------------------------------------------------------
 # Checks and pictures

@@ -80,39 +80,39 @@ tile-views: tile-final
 TOP_CLOCK = flow/scripts/top_clock.tcl flow/scripts/port_regions.tcl
 
 top-cts: top-place
-	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
+	@STAGE_SETTINGS="$(TOP_THREADS) $(VERSIONS)" \
 	$(STAGE) $(TOP)/5_cts.stamp $(TOP)/5_cts.odb \
 	    $(TOP)/4_place.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) $(SCAN_ORDER) flow/bfe_top/settings.tcl $(TOP_CLOCK) flow/scripts/top_cts.tcl flow/scripts/top_cts_mirror.tcl -- \
-	    sh -c 'env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/5_cts.log flow/scripts/top_cts.tcl && \
-	        env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/5_mirror.log flow/scripts/top_cts_mirror.tcl'
+	    sh -c 'env FLOW_LEVEL=bfe_top $(TOP_OPENROAD) -log $(TOP)/5_cts.log flow/scripts/top_cts.tcl && \
+	        env FLOW_LEVEL=bfe_top $(TOP_OPENROAD) -log $(TOP)/5_mirror.log flow/scripts/top_cts_mirror.tcl'
 
 top-grt: top-cts
-	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
+	@STAGE_SETTINGS="$(TOP_THREADS) $(VERSIONS)" \
 	$(STAGE) $(TOP)/6_grt.stamp $(TOP)/6_grt.odb \
 	    $(TOP)/5_cts.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) $(HOLD) flow/bfe_top/settings.tcl $(TOP_CLOCK) flow/scripts/top_grt.tcl -- \
-	    env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/6_grt.log flow/scripts/top_grt.tcl
+	    env FLOW_LEVEL=bfe_top $(TOP_OPENROAD) -log $(TOP)/6_grt.log flow/scripts/top_grt.tcl
 
 top-drt: top-grt
-	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
+	@STAGE_SETTINGS="$(TOP_THREADS) $(VERSIONS)" \
 	$(STAGE) $(TOP)/7_drt.stamp $(TOP)/7_drt.odb \
 	    $(TOP)/6_grt.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) flow/bfe_top/settings.tcl flow/scripts/drt.tcl -- \
-	    env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/7_drt.log flow/scripts/drt.tcl
+	    env FLOW_LEVEL=bfe_top $(TOP_OPENROAD) -log $(TOP)/7_drt.log flow/scripts/drt.tcl
 
 top-eco: top-drt
-	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
+	@STAGE_SETTINGS="$(TOP_THREADS) $(VERSIONS)" \
 	$(STAGE) $(TOP)/7_eco.stamp $(TOP)/7_eco.odb \
 	    $(TOP)/7_drt.odb $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) $(HOLD) flow/bfe_top/settings.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl -- \
-	    sh -c 'env FLOW_LEVEL=bfe_top FLOW_STAGE=7_drt $(OPENROAD) -log $(TOP)/7_extract.log flow/scripts/extract.tcl && \
-	        env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/7_eco.log flow/scripts/eco.tcl'
+	    sh -c 'env FLOW_LEVEL=bfe_top FLOW_STAGE=7_drt $(TOP_OPENROAD) -log $(TOP)/7_extract.log flow/scripts/extract.tcl && \
+	        env FLOW_LEVEL=bfe_top $(TOP_OPENROAD) -log $(TOP)/7_eco.log flow/scripts/eco.tcl'
 
 top-touchup: top-eco
-	@STAGE_SETTINGS="$(FLOW_THREADS) $(VERSIONS)" \
+	@STAGE_SETTINGS="$(TOP_THREADS) $(VERSIONS)" \
 	$(STAGE) $(TOP)/7_touchup.stamp $(TOP)/7_touchup.odb \
 	    $(TOP)/7_eco.odb $(TOP)/7_eco.spef $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) flow/bfe_top/settings.tcl flow/scripts/port_hold.tcl flow/scripts/touchup.tcl -- \
-	    sh -c 'env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/7_touchup.log flow/scripts/touchup.tcl && \
+	    sh -c 'env FLOW_LEVEL=bfe_top $(TOP_OPENROAD) -log $(TOP)/7_touchup.log flow/scripts/touchup.tcl && \
 	        for pass in 1 2; do \
 	            test -f $(TOP)/7_touchup.slew || exit 0; \
-	            env FLOW_LEVEL=bfe_top FLOW_TOUCHUP_PASS=$$pass $(OPENROAD) -log $(TOP)/7_touchup_pass$$pass.log flow/scripts/touchup.tcl || exit 1; \
+	            env FLOW_LEVEL=bfe_top FLOW_TOUCHUP_PASS=$$pass $(TOP_OPENROAD) -log $(TOP)/7_touchup_pass$$pass.log flow/scripts/touchup.tcl || exit 1; \
 	        done'
 
 top-final: top-touchup
@@ -120,9 +120,9 @@ top-final: top-touchup
 	$(STAGE) $(TOP)/8_final.stamp $(TOP)/8_final.spef \
 	    $(TOP)/7_touchup.odb $(TOP)/7_touchup.spef $(TILE_VIEWS) $(TOP_SDC) $(SETUP) $(CORNERS) flow/bfe_top/settings.tcl flow/scripts/final.tcl \
 	    flow/scripts/top_fill.tcl flow/scripts/top_window.tcl flow/scripts/port_window.tcl flow/scripts/port_regions.tcl flow/scripts/top_clock.tcl -- \
-	    sh -c 'env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/7_window.log flow/scripts/top_window.tcl && \
-	        env FLOW_LEVEL=bfe_top FLOW_FINAL_FROM=7_window $(OPENROAD) -log $(TOP)/8_final.log flow/scripts/final.tcl && \
-	        env FLOW_LEVEL=bfe_top $(OPENROAD) -log $(TOP)/8_fill.log flow/scripts/top_fill.tcl'
+	    sh -c 'env FLOW_LEVEL=bfe_top $(TOP_OPENROAD) -log $(TOP)/7_window.log flow/scripts/top_window.tcl && \
+	        env FLOW_LEVEL=bfe_top FLOW_FINAL_FROM=7_window $(TOP_OPENROAD) -log $(TOP)/8_final.log flow/scripts/final.tcl && \
+	        env FLOW_LEVEL=bfe_top $(TOP_OPENROAD) -log $(TOP)/8_fill.log flow/scripts/top_fill.tcl'
 
 top-gds: top-final tile-gds
 	@STAGE_SETTINGS="$(VERSIONS)" \
@@ -137,5 +137,5 @@ top-views: top-final
 	$(STAGE) $(TOP_VIEWS_DIR)/views.stamp $(TOP_VIEWS_DIR)/bfe_top_ff.lib \
 	    $(TOP)/8_final.odb $(TOP)/8_final.spef $(TILE_VIEWS) constraints/bfe_top.views.sdc $(SETUP) flow/scripts/top_views.tcl -- \
 	    sh -c 'mkdir -p $(TOP_VIEWS_DIR) && for corner in SS TT FF; do \
-	        env FLOW_LEVEL=bfe_top FLOW_CORNER=$$corner $(OPENROAD) -log $(TOP_VIEWS_DIR)/$$corner.log flow/scripts/top_views.tcl || exit 1; \
+	        env FLOW_LEVEL=bfe_top FLOW_CORNER=$$corner $(TOP_OPENROAD) -log $(TOP_VIEWS_DIR)/$$corner.log flow/scripts/top_views.tcl || exit 1; \
 	    done'
