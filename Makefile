@@ -5,8 +5,9 @@
 SHELL   := /bin/bash
 PYTHON  ?= python3
 THREADS ?= 8
+CMD_JOBS ?= 4
 
-.PHONY: all cases check-model xcheck survivors scan-shift scan-shift-top test bench-top bench-tile mutants early ci signoff signoff-tile signoff-top signoff-reports handoff clean
+.PHONY: all cases check-model xcheck cmd-check survivors scan-shift scan-shift-top test bench-top bench-tile mutants early ci signoff signoff-tile signoff-top signoff-reports handoff clean
 
 all: test
 
@@ -40,7 +41,11 @@ xcheck:
 survivors:
 	./tests/survivors/run.sh
 
-test: check-model xcheck bench-top bench-tile
+# Ignored commands at the ports of bfe_top, on the RTL and on faulty copies
+cmd-check:
+	CMD_JOBS=$(CMD_JOBS) ./tests/cmd/run.sh
+
+test: check-model xcheck cmd-check bench-top bench-tile
 
 # -----------------------------------------------------------------------------
 # Implementation

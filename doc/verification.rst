@@ -616,6 +616,8 @@ weakly or not at all.
   interface document allows for an event that arrives while the transfer of
   an earlier one is under way. No run raises two events that close together
   outside a reset, so that case is not exercised.
+- A write to CMD in the pclk cycle in which an earlier command is taken is
+  not forced, by the testbench or by the command check of section 8.1.
 - Mutants 27 and 103 would show at the tile's own ports (27 as different
   outputs after a one-cycle reset between tones, 103 as a beat taken while
   the tile is busy). The tile has no bench of its own, so neither is checked
@@ -642,12 +644,71 @@ Check                           What it covers                                  
                                 at SS
 ``scripts/flat_timing.tcl``     Both levels' netlists and SPEF in sta, SS and FF,     ``runs/own_reports.rst``
                                 both modes
+``tests/cmd/run.sh``            Ignored commands at the ports of bfe_top, on the RTL  Section 8.1
+                                and on a copy with a one-line fault of the command
+                                register (Verilator)
 ==============================  ====================================================  ================================
 
 The top's scan flush is two-state, so an unknown value at the top is seen
 only as a net with two drivers. In shift mode the flat timing leaves
 ``test_mode`` free, because OpenSTA passes no rising edge through a clock
 gate whose test enable is held high.
+
+8.1 Ignored commands
+--------------------
+
+``tests/cmd/bfe_top_cmd_tb.sv`` drives the ports of ``bfe_top`` with its 12
+tiles, clk at 1.0 ns and pclk at 5.0 ns, through the cases in the table.
+After each write of CMD it waits 100 ns, against the 34 ns in which the core
+acts on a command (``doc/interface.rst`` 6.1), and reads STATUS over APB.
+Report beats are counted in every cycle, and h_ready is watched through
+cases 5 and 6. H elements are random values from -8192 to 8191, and the
+configuration keeps its reset values (Nb 4, sweep limit 4). The last line is
+``CMD PASS`` or ``CMD FAIL``.
+
+====  ==============================  =======================  ==========================================
+Case  State                           Stimulus                 Expected
+====  ==============================  =======================  ==========================================
+1     Drop state after the resets,    CMD = 0x2 (SV_RELEASE)   STATUS.DROP stays 1, SV_OWNED 0
+      store not owned
+2     Same                            CMD = 0x0                STATUS.DROP stays 1, SV_OWNED 0
+3     Same                            One sounding of 456      No report beat; STATUS.DROP 0 and
+                                      beats, h_last on 455     SV_OWNED 0 2,000 cycles later
+4     Idle                            One sounding             228 report beats with one rpt_last,
+                                                               STATUS.SV_OWNED 1, IRQ_STATUS.REPORT_DONE
+5     Store owned, not in the drop    CMD = 0x1 (RESYNC)       STATUS.SV_OWNED stays 1, DROP 0, h_ready
+      state                                                    low
+6     Same                            CMD = 0x0                STATUS.SV_OWNED stays 1, DROP 0, h_ready
+                                                               low
+7     Same                            CMD = 0x2 (SV_RELEASE)   STATUS.SV_OWNED 0 and h_ready high
+                                                               100 ns after the write
+====  ==============================  =======================  ==========================================
+
+``tests/cmd/run.sh`` (``make cmd-check``, part of ``make test`` and so of
+CI) builds the bench once on the RTL and once on each faulty copy, which
+``tests/survivors/mutants.py`` makes from the committed RTL by an exact text
+substitution. The one copy, ``cmd_or``, takes line 157 of
+``rtl/top/bfe_apb_regs.v`` with ``cmd_pending | {2{~cmd_taken}}`` in place
+of ``cmd_pending & {2{~cmd_taken}}``, so that a write to CMD sends both
+commands unless cmd_taken is high in its cycle. The RTL must end with
+``CMD PASS`` and print no ``FAIL`` line, and each copy must end with
+``CMD FAIL``; the script then ends with ``CMD CHECK PASS``, and otherwise with
+``CMD CHECK FAIL`` and exit status 1. A copy whose text is not found exactly
+once, a build that fails and a run that prints neither line fail the script.
+
+On the RTL of ``ad3cbec`` the bench passes in 12 us of simulated time, and
+the copy ``cmd_or`` fails cases 1, 2, 3, 5 and 6 (its first report starts
+from the sounding of case 3). The script was seen to fail twice on a tree
+with that fault written into ``rtl/top/bfe_apb_regs.v`` itself: the copy
+could not be made, and, with no copy listed, the RTL run ended with
+``CMD FAIL`` (``runs/probes_s22/issue42/``).
+
+The bench does not force a write to CMD in the pclk cycle in which an
+earlier command is taken, so the term ``& {2{~cmd_taken}}`` is not checked
+on its own. Without it that command would be sent again, and a second
+RESYNC or SV_RELEASE acts only if the drop state or firmware's ownership
+of the store has begun again within about 34 ns. A write to CMD while
+STATUS.CORE_RESET reads 1 is the locked testbench's ``test=core_reset``.
 
 9 Final netlists
 ================

@@ -70,6 +70,12 @@ COPIES = {
     "load_bad": ("rtl/tile/bfe_tile_load.v", "probe_bad/bfe_tile_load.v", [
         ("if (release_tile) begin", "if (1'b1) begin"),
     ]),
+    # Command register: a write keeps both commands pending unless cmd_taken
+    # is high in its cycle (tests/cmd/run.sh)
+    "cmd_or": ("rtl/top/bfe_apb_regs.v", "cmd_or/bfe_apb_regs.v", [
+        ("cmd_pending <= (cmd_pending & {2{~cmd_taken}}) | apb_pwdata[1:0];",
+         "cmd_pending <= (cmd_pending | {2{~cmd_taken}}) | apb_pwdata[1:0];"),
+    ]),
 }
 
 

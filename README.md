@@ -248,6 +248,11 @@ Closed:
   C4 in every file.
 - Crossing latencies, wait states and reset windows of the interface,
   measured by a probe over 50 pclk phases (`runs/probes_s17/issue28/`).
+- Ignored commands at the ports of `bfe_top` (`make cmd-check`, part of
+  `make test` and CI): CMD.SV_RELEASE in the drop state, CMD.RESYNC while
+  firmware owns the store and a CMD write with no bit set change nothing on
+  the RTL, and a copy with a one-line fault at line 157 of
+  `rtl/top/bfe_apb_regs.v` fails (`doc/verification.rst` 8.1).
 
 Open:
 - Release 1.1 is not made. One `make signoff SIGNOFF_FLAGS=--release`
@@ -298,6 +303,9 @@ Open:
   simulation (`make survivors`), and 27 changes only the tile's own outputs
   in a way the top never drives (`doc/verification.rst` 5). The tile has no
   bench of its own.
+- A write to CMD in the pclk cycle in which an earlier command is taken is
+  not forced by any test, so the `cmd_taken` term of that write is not
+  checked on its own (`doc/verification.rst` 8.1).
 - The testbench's window for a core event (8 pclk) is shorter than the
   46 ns that the interface allows for back-to-back events, and no run
   raises two events that close (`doc/verification.rst` 7).
@@ -320,7 +328,8 @@ Icarus Verilog and Python 3 with NumPy.
 
 | Command | What it does |
 |---|---|
-| `make test` | model self-check, four-state reset check, then `signoff run --only lock,design,bench` at both levels (with coverage at the top) |
+| `make test` | model self-check, four-state reset check, command check, then `signoff run --only lock,design,bench` at both levels (with coverage at the top) |
+| `make cmd-check` | ignored commands at the ports of `bfe_top`, on the RTL and on a copy with a one-line fault of the command register (`tests/cmd/run.sh`, about 30 s) |
 | `make mutants` | mutant testing at both levels |
 | `make survivors` | the simulations behind the mutant survivors' arguments (`tests/survivors/run.sh`, about 5 minutes) |
 | `make tile-place`, `make top-place` | synthesis, floorplan, power grid, scan and placement of one level |
