@@ -168,7 +168,7 @@ The scan flush through both levels passed on the first touch-up's
 databases (``scan_shift_top: PASS``), and again on N's (build 647 s, run
 921 s, ``scan_shift_top: PASS``).
 
-5 Not done
+6 Not done
 ==========
 
 - N's top has no sign-off run with the release bars, so the issues of

@@ -121,11 +121,13 @@ on the RTL of `c0501ef` (STATUS read 01, expected 02) and passes on
 `31ddfaa`, with every other bench run, 100% line and 99.7% branch
 coverage and the four-state reset check.
 
-What remains for the release is one `make signoff FLOW_THREADS=8
+What remains for the release is one `make signoff
 SIGNOFF_FLAGS=--release` from an empty `build/` at the commit to be
 tagged. On the machine of session 15 it took 4 h 40 min. On the
 machines of sessions 17 to 20 the stages ran about 2 to 3 times as long,
-which puts a whole run at about 11 hours, longer than a session.
+which puts a whole run at about 11 hours, longer than a session. On
+session 21's machine run C5 reached the top's sign-off 2 h 48 min after
+its start.
 
 ## Release 1.0.1
 
@@ -256,21 +258,31 @@ Closed:
 
 Open:
 - Release 1.1 is not made. One `make signoff SIGNOFF_FLAGS=--release`
-  from an empty `build/` at the commit to be tagged remains; at this
-  session's machine speed it takes about 11 hours.
+  from an empty `build/` at the commit to be tagged remains; on the
+  machines of sessions 17 to 20 it took about 11 hours.
 - The top of `main` is not signed off. N's top (`runs/mend_N.rst`)
   reached GDS and views, its record was renewed (setup +22.4 ps, hold
   +9.0 ps), and placement, slack, electrical, levels and equiv passed on
-  it. Its full sign-off with the release bars, flat timing and the top's
-  layout report remain, and the issues of the three mends stay open
-  until then. The record's wire length and synthesis cell count are
-  K1's, since `--only` renews the checks' own figures only.
-- N's top ran at `FLOW_THREADS=12` and the tile at 8, so
-  `make signoff FLOW_THREADS=8` would build another top. N's folder also
-  holds the tile of M2, built before `place.tcl` and `touchup.tcl`
-  changed at `cdc40a5` and `7ec1719`. Neither change alters a command that
-  the tile runs, but the tile was not rebuilt at those commits to show
-  it byte for byte.
+  it. A top rebuilt from N's inputs at 12 threads, with C5's tile
+  beside it, ran `signoff run signoff/bfe_top.toml --release` once in
+  session 21: SIGNOFF FAIL, 30 checks passed (drc, lvs, slack and
+  electrical among them) and `record` failed on 2 of its 17 items. The
+  two items were not read before the session's machine was replaced,
+  and the report was lost with it. The record's wire length and
+  synthesis cell count are still K1's, since `--only` renews the checks'
+  own figures only. Flat timing and the top's layout report have no
+  result on record for N's top, and the issues of the three mends stay
+  open until the top passes.
+- N's top ran at `FLOW_THREADS=12` and its tile at 8. Since commit
+  `64b5025` the top's stages run at `TOP_THREADS` (12) and the tile's at
+  `FLOW_THREADS` (8). Run C5, one `make signoff SIGNOFF_FLAGS=--release`
+  from an empty `build/` at `64b5025` in session 21, built a top equal
+  in all 27 files to the one rebuilt from N's inputs
+  (`runs/repeatability_s21/top_N_vs_C5.txt`), and its tile gave SIGNOFF
+  PASS with the release bars (29 checks), with its views equal to the
+  committed ones. C5's top sign-off had not ended when the session
+  stopped; its log and reports were lost with the machine. C5's tile was
+  not compared file by file with M2's.
 - M2's top stopped in its second slew round of the touch-up for 2 h
   40 min. Each slew pass now runs in a session of its own; the command
   that held M2's session was not found, since the same steps in new
@@ -347,5 +359,6 @@ Icarus Verilog and Python 3 with NumPy.
 
 `build/` holds every result and is rebuilt from the committed files. A stage is
 redone only when the content of its inputs changes. Runs repeat exactly at a
-fixed `FLOW_THREADS` (8 for every recorded run but N's top, which ran at 12): `scripts/stage_checksums.sh`
-compares two build folders file by file.
+fixed thread count: the tile's stages run at `FLOW_THREADS` (8) and the top's
+at `TOP_THREADS` (12, since commit `64b5025`; the tops before N ran at 8).
+`scripts/stage_checksums.sh` compares two build folders file by file.
