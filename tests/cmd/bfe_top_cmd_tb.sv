@@ -53,7 +53,7 @@ module bfe_top_cmd_tb;
   int            report_beats = 0;
   int            report_lasts = 0;
   bit            h_ready_low = 1'b0;     // h_ready must stay low while set
-  int            h_ready_rises = 0;
+  int            h_ready_high_cycles = 0;
 
   // clk 1.0 ns; pclk 5.0 ns with its edges between those of clk
   always #0.5 clk = ~clk;
@@ -188,14 +188,14 @@ module bfe_top_cmd_tb;
       if (rpt_last === 1'b1) report_lasts++;
     end
     if (h_ready_low && h_ready !== 1'b0) begin
-      h_ready_rises++;
+      h_ready_high_cycles++;
     end
   end
 
   // Writes VALUE to CMD, waits SETTLE_PCLK pclk cycles and checks STATUS.DROP
   // and STATUS.SV_OWNED
   task automatic command_status(input logic [31:0] value, input logic drop, input logic owned,
-                                 input string what);
+                                input string what);
     logic [31:0] status;
     apb_write(A_CMD, value);
     pclk_wait(SETTLE_PCLK);
@@ -261,8 +261,8 @@ module bfe_top_cmd_tb;
     command_status(32'h1, 1'b0, 1'b1, "case 5, CMD.RESYNC outside the drop state, store owned");
     command_status(32'h0, 1'b0, 1'b1, "case 6, CMD written with no bit set, store owned");
     h_ready_low = 1'b0;
-    if (h_ready_rises != 0)
-      fail($sformatf("cases 5 and 6: h_ready high in %0d cycles while the store is owned", h_ready_rises));
+    if (h_ready_high_cycles != 0)
+      fail($sformatf("cases 5 and 6: h_ready high in %0d cycles while the store is owned", h_ready_high_cycles));
 
     // 5 CMD.SV_RELEASE returns the store and h_ready rises
     beats_before = report_beats;
