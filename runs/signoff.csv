@@ -19,13 +19,13 @@ bfe_top,bench_tone_cycles,839
 bfe_top,cell_area_um2,3407.68
 bfe_top,core_area_um2,379698
 bfe_top,die_area_um2,390432
-bfe_top,excepted_endpoints,445
+bfe_top,excepted_endpoints,451
 bfe_top,exceptions,14
 bfe_top,hold_slack_ns,0.008988
-bfe_top,max_delays_ns,6
+bfe_top,max_delays_ns,1
 bfe_top,period_ns,1
-bfe_top,power_mw,165.124
+bfe_top,power_mw,163.926
 bfe_top,setup_slack_ns,0.022417
 bfe_top,synth_cells,11362
-bfe_top,timed_endpoints,17768
-bfe_top,wire_length_um,747414
+bfe_top,timed_endpoints,17842
+bfe_top,wire_length_um,753567
