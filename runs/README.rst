@@ -108,6 +108,8 @@ M2     top     ECO (touch-up open)   --      --     +55.5        0             -
 N0     top     final, six checks     --      --     +39.1        0             +9.0       0     n/r  3,408      mend_N.rst
 N      tile    release signoff run   72,687  53.5%  +13.3        0             +9.5       0     0    8,189      mend_N.rst
 N      top     final, flow report    --      --     +32.3        0             +9.0       0     n/r  --         mend_N.rst
+C6     tile    release signoff run   72,687  53.5%  +13.3        0             +9.5       0     0    8,189      clean_signoff_C6.rst
+C6     top     final, 13 checks      18,834  52.7%  +22.4        0             +9.0       0     n/r  3,408      clean_signoff_C6.rst
 =====  ======  ====================  ======  =====  ===========  ============  =========  ====  ===  =========  ===============================
 
 The RTL changed between runs (the tile between T3 and T7, the top before
@@ -124,6 +126,15 @@ release 1.0.1's tile views.
 
 2 Current state
 ===============
+
+C6 (``clean_signoff_C6.rst``) is the layout of commit ``398f2d6`` (RTL of
+``ad3cbec``): its tile, from ``make signoff SIGNOFF_FLAGS=--release`` in
+an empty folder, passed sign-off with the release bars and equals M2's
+in every file, and its top, built from an empty folder on the committed
+tile views, equals N's in every file. Thirteen of the top's sign-off
+checks passed in runs with ``--only``, the record was renewed on it, and
+the scan flush, four-state reset, layout and register-file reports
+passed; the whole top sign-off has not run on it.
 
 N (``mend_N.rst``) is the layout of all three reset mends: M2's tile and
 the top of ``10e1a9a`` on the RTL of ``ad3cbec``, at ``FLOW_THREADS=12``.
