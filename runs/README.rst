@@ -110,6 +110,8 @@ N      tile    release signoff run   72,687  53.5%  +13.3        0             +
 N      top     final, flow report    --      --     +32.3        0             +9.0       0     n/r  --         mend_N.rst
 C6     tile    release signoff run   72,687  53.5%  +13.3        0             +9.5       0     0    8,189      clean_signoff_C6.rst
 C6     top     final, 13 checks      18,834  52.7%  +22.4        0             +9.0       0     n/r  3,408      clean_signoff_C6.rst
+C7     tile    release signoff run   72,687  53.5%  +13.3        0             +9.5       0     0    8,189      clean_signoff_C7.rst
+C7     top     signoff run, no end   18,834  52.7%  +22.4        0             +9.0       0     n/r  3,408      clean_signoff_C7.rst
 =====  ======  ====================  ======  =====  ===========  ============  =========  ====  ===  =========  ===============================
 
 The RTL changed between runs (the tile between T3 and T7, the top before
@@ -127,6 +129,16 @@ release 1.0.1's tile views.
 2 Current state
 ===============
 
+C7 (``clean_signoff_C7.rst``) is the layout of ``main``: commit
+``215980d``, whose flow inputs equal ``398f2d6``'s (RTL of ``ad3cbec``),
+built on a new machine from two empty folders like C6 and equal to C6 in
+every file of both levels. Its tile passed sign-off with the release
+bars, and the scan flush, four-state reset, layout, register-file and
+all four flat timing reports passed on the same databases. The whole top
+sign-off with the release bars had passed 26 checks, LVS among them, and
+failed none when the session landed; drc, routing, levels and record had
+not reported, so it gives no verdict.
+
 C6 (``clean_signoff_C6.rst``) is the layout of commit ``398f2d6`` (RTL of
 ``ad3cbec``): its tile, from ``make signoff SIGNOFF_FLAGS=--release`` in
 an empty folder, passed sign-off with the release bars and equals M2's
@@ -134,7 +146,8 @@ in every file, and its top, built from an empty folder on the committed
 tile views, equals N's in every file. Thirteen of the top's sign-off
 checks passed in runs with ``--only``, the record was renewed on it, and
 the scan flush, four-state reset, layout and register-file reports
-passed; the whole top sign-off has not run on it.
+passed; the whole top sign-off did not end on it (C7 ran it on files
+equal to C6's).
 
 N (``mend_N.rst``) is the layout of all three reset mends: M2's tile and
 the top of ``10e1a9a`` on the RTL of ``ad3cbec``, at ``FLOW_THREADS=12``.

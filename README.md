@@ -9,7 +9,7 @@ values over APB. A 289-bit soft-bit bus passes through in two register stages.
 The block is built in ASAP7 at 1.0 GHz, with OpenROAD-flow-scripts for
 synthesis and the project's own Tcl stages after it.
 
-![Routed top level of build N, equal in every file to run C6's top, with its units, SRAMs and clock trunk](runs/bfe_top_units.png)
+![Routed top level of build N, equal in every file to the tops of runs C6 and C7, with its units, SRAMs and clock trunk](runs/bfe_top_units.png)
 
 ## Status
 
@@ -17,10 +17,8 @@ The signed-off design is **release 1.0.1** (tag `v1.0.1`, commit
 `c6c8ff5`, RTL of commit `c0501ef`). One `make signoff
 SIGNOFF_FLAGS=--release` at that commit, from an empty `build/` (run C3,
 `runs/clean_signoff_C3.rst`), gave **SIGNOFF PASS** at both levels with
-the release bars, and the project's own reports (scan flush through both
-levels, four-state reset, layout, register file and flat timing) passed
-on the same databases. Release 1.0.1 has none of the three reset mends
-below.
+the release bars, and the project's own reports passed on the same
+databases. Release 1.0.1 has none of the three reset mends below.
 
 The branch `main` is **not signed off at the top**. Its RTL is that of
 commit `ad3cbec`, with three changes at the top since `c0501ef`, all
@@ -31,48 +29,51 @@ of a beat accepted while `presetn` is seen on `clk` is not passed to the
 event crossing, also when the beat waits out an abort (`ad3cbec`). The
 tile's RTL did not change.
 
-Its layout is run C6 (`runs/clean_signoff_C6.rst`), built at commit
-`398f2d6`; the figures below and in `doc/integration.rst` are C6's
-unless marked. C6 is not one `make signoff` from an empty `build/`: the
-tile came from `make signoff SIGNOFF_FLAGS=--release` in an empty
-folder, whose top flow was stopped, and the top from `make -o tile-views
-top-final` in a second empty folder at the same commit, on the committed
-tile views, which equal the ones C6 built byte for byte.
+Its layout is run C7 (`runs/clean_signoff_C7.rst`), built at commit
+`215980d`, whose flow inputs equal `398f2d6`'s, on a new machine from
+two empty folders; every file of both levels equals run C6's
+(`runs/repeatability_s24/`). The figures below and in
+`doc/integration.rst` are C7's unless marked. C7 is not one `make
+signoff` from an empty `build/`: the tile and its sign-off came from
+`make signoff-tile SIGNOFF_FLAGS=--release`, and the top from `make -o
+tile-views top-final` in a second empty folder on the committed tile
+views, which equal the ones C7 built byte for byte; the top was then
+moved into the tile's folder for `make top-gds top-views`, its sign-off
+and the reports.
 
 - Tile: **SIGNOFF PASS** with the release bars (29 checks, lock, rebuilt
-  and record passing; `runs/signoff/bfe_tile_C6.txt`), equal to M2's tile
-  in all 26 files.
-- Top: equal to N's and C5's top in all 27 files
-  (`runs/repeatability_s23/`). Sign-off ran on it only with `--only`:
-  bench, size, design, placement, routing, power, slack, constrained,
-  exceptions and sdc with `--record` (commit `76997ec`), and clocks, ir
-  and electrical; all 13 passed (`runs/signoff/bfe_top_C6_record.txt`,
-  `runs/signoff/bfe_top_C6_checks.txt`). The whole top sign-off with the
-  release bars (`signoff run signoff/bfe_top.toml --release -j 8`, at
-  `76997ec`) started on C6 at 21:31 UTC on 2026-12-31 and **had not
-  ended** when the session landed, so it gave no verdict. By 22:07 it had passed 13 checks (lock, rebuilt, size, structure, design, equiv, bench, coverage, gatesim, rtl, grid, placement, mutants) and failed none (`runs/signoff/bfe_top_C6_release_unfinished.txt`).
-- The project's reports on C6's databases: scan flush through both
-  levels, four-state reset, layout and register file passed; flat timing
-  is given in the targets table.
+  and record passing; `runs/signoff/bfe_tile_C7.txt`).
+- Top: the whole `signoff run signoff/bfe_top.toml --release -j 8` on C7
+  started at 10:13:32 UTC on 2027-01-01 and **had not ended** when the
+  session landed, so it gave no verdict. By the landing it had passed
+  26 checks, LVS among them, and failed none; DRC had run its deck on 467 of
+  its 792 windows, and drc, routing, levels and record had not
+  reported (`runs/signoff/bfe_top_C7_release_unfinished.txt`).
+- The project's reports on C7's databases passed: scan flush through
+  both levels, four-state reset, layout, register file, and flat timing
+  at SS and FF in the functional and the shift mode
+  (`runs/signoff/flat_*_C7.txt`).
 
 ## Targets and results
 
 The table gives the targets, release 1.0.1 (run C3, signed off at both
-levels) and `main` on run C6 (`runs/clean_signoff_C6.rst`). C6's tile
+levels) and `main` on run C7 (`runs/clean_signoff_C7.rst`). C7's tile
 figures come from its sign-off with the release bars
-(`runs/signoff/bfe_tile_C6.txt`). C6's top figures come from its two
-sign-off runs with `--only` (`runs/signoff/bfe_top_C6_record.txt`,
-`runs/signoff/bfe_top_C6_checks.txt`), not from a whole sign-off run.
-Sign-off's lines of C3 are in `runs/signoff/bfe_tile_C3.txt` and
-`runs/signoff/bfe_top_C3.txt`, the flat timing sessions in
-`runs/signoff/flat_*_C3.txt` and `runs/signoff/flat_*_C6.txt`, and every
-run is recorded in `runs/README.rst`.
+(`runs/signoff/bfe_tile_C7.txt`). C7's top, equal in every file to C6's,
+takes its figures from C6's two sign-off runs with `--only`
+(`runs/signoff/bfe_top_C6_record.txt`,
+`runs/signoff/bfe_top_C6_checks.txt`) and from the checks that passed in
+C7's unfinished whole run. Sign-off's lines of C3 are in
+`runs/signoff/bfe_tile_C3.txt` and `runs/signoff/bfe_top_C3.txt`, the flat
+timing sessions in `runs/signoff/flat_*_C3.txt` and
+`runs/signoff/flat_*_C7.txt`, and every run is recorded in
+`runs/README.rst`.
 
-| Target | Specification | Release 1.0.1 (C3) | `main` (C6) | Source |
+| Target | Specification | Release 1.0.1 (C3) | `main` (C7) | Source |
 |---|---|---|---|---|
 | Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, release bars) | **SIGNOFF PASS** (29 checks, release bars) | `signoff run signoff/bfe_tile.toml --release` |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (31 checks, release bars) | not ended: 13 checks pass with `--only`; the whole run with the release bars did not end before the landing | `signoff run signoff/bfe_top.toml --release` |
-| Report time, sweep limit 4 | at most 14,000 cycles, on the final netlist | 8,094 cycles on the RTL and on both final netlists | 8,094 cycles on the RTL; gatesim on the final netlists passes 24 of 24 at both levels (the top's in the unfinished whole run) | bench and gatesim `test=workload`, FIGURE report_cycles |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (31 checks, release bars) | not ended: 26 checks pass in the whole run with the release bars (LVS among them), DRC, routing, levels and record had not reported at the landing | `signoff run signoff/bfe_top.toml --release` |
+| Report time, sweep limit 4 | at most 14,000 cycles, on the final netlist | 8,094 cycles on the RTL and on both final netlists | 8,094 cycles on the RTL; gatesim on both final netlists passes 24 of 24 at each level | bench and gatesim `test=workload`, FIGURE report_cycles |
 | Cycles per tone per tile | about 1,300 | 839 | 839 | bench FIGURE tone_cycles |
 | Setup at 1.0 GHz | met at SS, 5% OCV, 30 ps | tile +3.6 ps, top +60.1 ps | tile +13.3 ps, top +22.4 ps | `signoff` slack |
 | Hold | met at SS, TT and FF | tile +10.2/+7.8/+3.5 ps, top +8.8/+7.5/+6.7 ps | tile +25.2/+15.3/+9.5 ps, top +19.5/+16.5/+9.0 ps | `signoff` slack |
@@ -80,10 +81,10 @@ run is recorded in `runs/README.rst`.
 | Clock-pin slew | 60 ps at TT | tile 48.7 ps, top 47.1 ps | tile 49.1 ps, top 41.9 ps | `signoff` clocks |
 | Slew | 320 ps (Liberty) | tile 312.1 ps, top 314.8 ps at SS | tile 303.2 ps, top 304.6 ps at SS | `signoff` electrical |
 | Static drop | 1% tile, 2% top, of 3% a rail | tile 0.186%, top 1.456% | tile 0.226%, top 1.459% | `signoff` ir |
-| DRC, LVS, routing | clean | pass (ASAP7: layout traced to cell pins) | tile pass; top routing pass, DRC and LVS not run on C6 | `signoff` drc, lvs, routing |
+| DRC, LVS, routing | clean | pass (ASAP7: layout traced to cell pins) | tile pass; top LVS pass, top routing pass on C6 with `--only`, top DRC not ended | `signoff` drc, lvs, routing |
 | Power | reported | top 165.1 mW with the tiles, tile 10.38 mW (TT, workload; SRAMs estimated) | top 163.9 mW with the tiles, tile 10.40 mW | `signoff` power |
-| Hold cells | 1.1: at most 1,096 a tile, 3,908 top | 2,193 a tile, 7,817 top | 432 a tile, top not counted on C6 | `make hold-account` |
-| Flat timing | met at SS and FF, both modes | pass: setup +5.2 ps and hold +8.8 ps at SS, hold +6.7 ps at FF (func); shift setup +320.2/+544.6 ps, hold as func | func passes: setup +15.1 ps and hold +19.5 ps at SS, setup +214.4 ps and hold +9.0 ps at FF; the shift sessions had not ended at the landing | `make flat-timing` |
+| Hold cells | 1.1: at most 1,096 a tile, 3,908 top | 2,193 a tile, 7,817 top | 432 a tile, top not counted on C7 | `make hold-account` |
+| Flat timing | met at SS and FF, both modes | pass: setup +5.2 ps and hold +8.8 ps at SS, hold +6.7 ps at FF (func); shift setup +320.2/+544.6 ps, hold as func | pass: setup +15.1 ps and hold +19.5 ps at SS, setup +214.4 ps and hold +9.0 ps at FF (func); shift setup +190.6/+435.9 ps, hold +19.5/+9.0 ps at SS/FF | `make flat-timing` |
 | Register file | share and slack reported | 29.8% of tile cell area; read +75.4 ps, write +7.5 ps at SS alone; +77.0 and +9.1 ps at worst in the 12 instances (flat run on P16 with T25) | 30.0%; read +48.6 ps, write +14.4 ps at SS alone | `make report-regfile`, `runs/regfile_tiles_s9.rst` |
 | Tile count | 12 to 16 | 12 | 12 | `doc/specification.rst` 8.1 |
 | Placed cells | about 396,000 | 74,522 a tile and 25,410 at the top, 919,674 in total (2.3 times the estimate) | 72,687 a tile and 18,834 at the top, 891,078 in total (2.25 times the estimate) | `signoff` figures |
@@ -91,16 +92,16 @@ run is recorded in `runs/README.rst`.
 | Outline | 1.1:1, 52% top, 50% tile | 654.912 x 596.160 um, tile 146.880 x 108.540 um | same | `doc/specification.rst` 8.2 |
 | Channels between tiles | at most 12 um | 9.94 to 10.37 um | 9.94 to 10.37 um | `make report-layout` |
 | Tile utilization, SLVT | 50% at start, at most 25% SLVT | 54.4% routed, 1.9% SLVT | 53.5% routed, 1.6% SLVT | `make report-layout` |
-| Coverage | 90% lines and branches | 100% and 99.7% at both levels | tile 100% and 99.7% (C6); top 100% lines and 99.7% branches on the RTL of `ad3cbec`, and its coverage check passes 3 of 3 in C6's unfinished whole run | `signoff` coverage |
-| Mutants | 85% and 70% | top 96.7% and 85%, tile 93.3% and 95% (survivors in `doc/verification.rst` 5) | tile 93.3% and 95% (C6); top 96.7% and 85% on `ad3cbec`, the same four survivors | `signoff` mutants |
-| Four-state reset | no unknown control output | pass | pass (C6) | `make xcheck` |
-| Scan shift | every chain flushes | 5 chains through all 12 tiles, pass on the final databases | pass on C6's final databases | `make scan-shift-top` |
-| CI | within 20 minutes | **1,781 s** at session 16's landing (over the aim), in a fresh clone with an empty HOME | **1,691 s** at session 22's landing, over the aim | `.ci/run`, run by the landing |
+| Coverage | 90% lines and branches | 100% and 99.7% at both levels | 100% and 99.7% at both levels (top: C7's unfinished whole run) | `signoff` coverage |
+| Mutants | 85% and 70% | top 96.7% and 85%, tile 93.3% and 95% (survivors in `doc/verification.rst` 5) | top 96.7% and 85%, tile 93.3% and 95%, the same survivors (top: C7's unfinished whole run) | `signoff` mutants |
+| Four-state reset | no unknown control output | pass | pass (C7) | `make xcheck` |
+| Scan shift | every chain flushes | 5 chains through all 12 tiles, pass on the final databases | pass on C7's final databases | `make scan-shift-top` |
+| CI | within 20 minutes | **1,781 s** at session 16's landing (over the aim), in a fresh clone with an empty HOME | **2,010 s** at session 23's landing, over the aim | `.ci/run`, run by the landing |
 
 ## Release 1.1 in work
 
-Release 1.1 recovers hold buffers in the flow and carries the CORE_RESET
-command mend and the IRQ event mend. No limit, constraint or port budget changed for the
+Release 1.1 recovers hold buffers in the flow and carries the three reset
+mends of `doc/top.rst` 5.1. No limit, constraint or port budget changed for the
 recovery. The flow now mends hold with the kit's delay cells at the tree
 and global-route stages, takes back hold cells that later estimates no
 longer need, orders both levels' chains along the built tree, and holds
@@ -121,6 +122,7 @@ the causes, fixes, trials and a table against C3).
 | M2 | `d48c087` | both mends: tile from an empty folder, equal to C4 in all 26 files, SIGNOFF PASS with the release bars; top through the ECO (setup +55.5 ps), touch-up not ended at the landing | `runs/mend_M2.rst` |
 | N | `10e1a9a` | M2's tile and the top of all three mends at `FLOW_THREADS=12`: routed with no violation; tile SIGNOFF PASS again with the release bars; N0 (first touch-up) failed sign-off's `electrical` on an unbuffered `rpt_ready`; N, with an input port buffer, passed placement, slack (setup +22.4 ps, hold +9.0 ps), electrical, levels and equiv, record renewed; no full top sign-off | `runs/mend_N.rst` |
 | C6 | `398f2d6` | tile from `make signoff SIGNOFF_FLAGS=--release` in an empty folder: SIGNOFF PASS with the release bars, equal to M2 in all 26 files; top from an empty folder on the committed tile views, equal to N and C5 in all 27 files; record renewed (`76997ec`); 13 top checks pass with `--only`; scan flush, four-state reset, layout and register-file reports pass; no whole top sign-off | `runs/clean_signoff_C6.rst` |
+| C7 | `215980d` | C6's flow inputs on a new machine: tile from `make signoff-tile SIGNOFF_FLAGS=--release` in an empty folder, SIGNOFF PASS with the release bars; top from an empty folder on the committed tile views; both levels equal to C6 in every file; scan flush, four-state reset, layout, register-file and all four flat timing reports pass; the whole top sign-off with the release bars passed 26 checks (LVS among them) and had not ended at the landing | `runs/clean_signoff_C7.rst` |
 
 The RTL changes of `31ddfaa`, `d48c087` and `ad3cbec` touch the top only.
 The locked testbench's `apb_reset` test raises twelve pairs of H_ERROR
@@ -139,10 +141,12 @@ coverage and the four-state reset check.
 
 What remains for the release is a whole top sign-off with the release
 bars on a top of this RTL, and one `make signoff SIGNOFF_FLAGS=--release`
-from an empty `build/` at the commit to be tagged. C6's tile took 2 h 20
-min from an empty folder to its views and 38 min for its sign-off, and
-its top 2 h 49 min to its final files, on this machine, with the two
-flows sharing it for part of the time (`runs/clean_signoff_C6.rst` 2).
+from an empty `build/` at the commit to be tagged. On C7's machine, with
+the tile's and the top's flows sharing the 15 cores, the tile took 2 h
+57 min from an empty folder to its views and 42 min for its sign-off,
+and the top 3 h 16 min to its final files. The top's whole sign-off at
+`-j 8` had run 1 h 56 min by the landing, with DRC at 467 of 792
+windows (`runs/clean_signoff_C7.rst` 2 and 5).
 
 ## Release 1.0.1
 
@@ -204,9 +208,9 @@ top repeats (`runs/top_repeatability_s10.rst`).
 level the GDS, final netlist, DEF, SPEF, LEF, Liberty at SS, TT and FF, the
 SDC of the functional and the scan shift mode written resolved, and the
 pin list, named with their checksums in `build/handoff/MANIFEST`. The LEF
-and Liberty views of `main` are committed in `views/` (the tile's from J and C4, the top's from N; C6 built all eight byte for byte the same), and
+and Liberty views of `main` are committed in `views/` (the tile's from J and C4, the top's from N; C6 and C7 built all eight byte for byte the same), and
 the pin lists in `doc/pins/`. The notes for chip integration are in
-`doc/integration.rst`, with C6's figures. GDS, netlists and SPEF stay out
+`doc/integration.rst`, with C7's figures. GDS, netlists and SPEF stay out
 of the repository.
 
 ## RTL freeze
@@ -261,12 +265,12 @@ Closed:
   and `doc/top.rst` 5.1 states the mechanism. The top's mutants on it
   pass with the same four survivors as C3
   (`runs/signoff/bfe_top_mutants_s20.txt`).
-- The tile of `main`: SIGNOFF PASS with the release bars on M2 and on C6
-  (built from an empty folder at `398f2d6`), equal to C4 and M2 in every
+- The tile of `main`: SIGNOFF PASS with the release bars on M2, C6 and
+  C7 (C6 and C7 built from empty folders), equal to C4 and M2 in every
   file.
-- The project's reports on C6's databases: scan flush through both
-  levels, four-state reset, layout and register file
-  (`runs/clean_signoff_C6.rst` 3).
+- The project's reports on C7's databases: scan flush through both
+  levels, four-state reset, layout, register file and flat timing at SS
+  and FF in both modes (`runs/clean_signoff_C7.rst` 6).
 - Crossing latencies, wait states and reset windows of the interface,
   measured by a probe over 50 pclk phases (`runs/probes_s17/issue28/`).
 - Ignored commands at the ports of `bfe_top` (`make cmd-check`, part of
@@ -280,31 +284,29 @@ Open:
   from an empty `build/` at the commit to be tagged remains.
 - The top of `main` is not signed off (layout item of the three reset
   mends). The last signed-off layout is release 1.0.1 (`c6c8ff5`, RTL of
-  `c0501ef`, none of the mends). C6's top (`runs/clean_signoff_C6.rst`)
-  has passed 13 checks in runs with `--only`, and the record holds its
-  figures since `76997ec`. The whole `signoff run signoff/bfe_top.toml
-  --release` on it started at `76997ec` and had not ended at the
-  landing. The one earlier whole run on this top (the N rebuild, equal
-  to C6) ended SIGNOFF FAIL with `record` failing 2 of 17 items, against
-  the record of `ef6751a`; C6's figures differ from that record beyond
-  2% in one figure, `max_delays_ns` (6 in the record, written on C2B,
-  and 1 on C6; the one `set_max_delay` of the top's SDC changed since is
-  `presetn`'s, cut from 5,000 to 1,000 ps by `d48c087`), and within 2%
-  in all others, so the second failing item is not known. The work
-  stops with C6's databases of both levels, its tile's sign-off and its
-  reports in a build folder under `/var/cache` on this machine, outside
-  the repository. To go on there: `signoff run signoff/bfe_top.toml
-  --release` on that folder at the landing commit, whose flow inputs
-  equal `398f2d6`'s; on a new machine, `make signoff
-  SIGNOFF_FLAGS=--release` from an empty `build/`.
-- Flat timing in the shift mode has no result on C6: its two sessions
-  had not ended at the landing (`runs/clean_signoff_C6.rst` 6). The
-  functional sessions passed at SS and FF. The top's hold cells were not
-  counted on C6.
-- C6 is not one `make signoff` from an empty `build/`: its top was built
+  `c0501ef`, none of the mends). The whole `signoff run
+  signoff/bfe_top.toml --release -j 8` on C7's top (equal to C6's in
+  every file) started at 10:13:32 UTC and had not ended at the landing:
+  26 checks had passed (lock, rebuilt, size, structure, design, equiv,
+  bench, coverage, gatesim, rtl, mutants, grid, placement, lvs,
+  crossings, parasitics, electrical, corners, slack, macros, power, ir,
+  clocks, constrained, exceptions, sdc), none had failed, and drc,
+  routing, levels and record had not reported; DRC had run its deck on
+  467 of its 792 windows (`runs/clean_signoff_C7.rst` 5). The record
+  check has therefore not yet run against the record of `76997ec`, and
+  the second item that failed in the N rebuild's run is still not
+  known. On C7's machine the flows, the tile's sign-off and the top's
+  sign-off up to the landing took 5 h 35 min together, and the top's
+  sign-off had not ended (`runs/clean_signoff_C7.rst` 2).
+- C7 is not one `make signoff` from an empty `build/`: its top was built
   in a second folder beside the tile's run, on the committed tile views,
-  and moved into the tile's folder for its GDS, views, checks and reports
-  (`runs/clean_signoff_C6.rst` 1).
+  and moved into the tile's folder for its GDS, views, checks and
+  reports (`runs/clean_signoff_C7.rst` 1). The databases are kept
+  outside the repository, in a build folder under `/var/cache` on the
+  machine of that run; `make signoff SIGNOFF_FLAGS=--release` from an
+  empty `build/` at `215980d` or later rebuilds them.
+- The top's hold cells were not counted on C6 or C7 (`make
+  hold-account`).
 - M2's top stopped in its second slew round of the touch-up for 2 h
   40 min. Each slew pass now runs in a session of its own; the command
   that held M2's session was not found, since the same steps in new
@@ -349,7 +351,7 @@ Open:
   windows, as sign-off draws them.
 - The design has 2.3 times the placed cells of the specification's
   estimate of 396,000.
-- CI took 2,041 s at session 19's landing, over its aim of 20 minutes.
+- CI took 2,010 s at session 23's landing, over its aim of 20 minutes.
 
 ## Tools
 
